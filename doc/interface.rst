@@ -106,7 +106,9 @@ contended.
 Outcome of each single
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every transfer whose energy is not 0 is a single, and it ends in exactly one of these outcomes:
+Every transfer whose energy is not 0 is a single. SINGLES counts a single of an enabled stream when its
+outcome is decided, so SINGLES equals the placed singles plus CARRIED, LATE and DROPPED. Each single ends in
+exactly one of these outcomes:
 
 ============================  =========================================================================
 outcome                       seen at egress
@@ -179,7 +181,9 @@ is on ring_out at edge n + 2, with ring_out_valid equal to ring_in_valid. A node
 packet whose hop count is 0. It then changes the operation to done, and for a read it replaces the four
 data bytes with the register's value. A node that does not act on a write or read packet decrements its hop
 count, so the node that acts is the one that many hops down the ring. A write takes effect once its sixth
-byte has arrived. A run of fewer than six valid bytes is forwarded unchanged and acted on by nobody.
+byte has arrived. A run of fewer than six valid bytes changes no register. Since the command byte leaves
+before the node can know how long the run is, such a run is still forwarded with its hop count decremented,
+or with its operation set to done at hop 0, and a short read has the data bytes that did arrive replaced.
 
 While ring_rst_n is in effect, ring_out_valid is low and all registers hold their defaults.
 
@@ -213,11 +217,13 @@ address    name              type  default     meaning
 
 The counters count from rst_n, wrap at 2^32, and are read through a snapshot: a write to SNAPSHOT copies
 every counter into the status registers at one clk_core edge, and STATUS bit 0 stays high until the copy
-is done. A read of a status register while STATUS bit 0 is high returns an undefined value. A ring reset
+is done. A read of a status register while STATUS bit 0 is high returns 0. A write to SNAPSHOT is also
+ignored while the ring sees the clk_core side in reset. A ring reset
 leaves the counters and the snapshot alone. An rst_n resets them to 0.
 
 ENABLE, ALLOWANCE and CREDITS reach the data path by the configuration handshake (Helston-SMT specification,
-Handshakes), within two transfers of about 80 ns each. CREDITS is taken only when the egress port opens
+Handshakes), within two transfers, which repeat every three clk_ring cycles (30 ns). ALLOWANCE keeps bits
+15:0 of the written value before it saturates, and CREDITS keeps bits 3:0. CREDITS is taken only when the egress port opens
 after an rst_n.
 
 Where requests meet
@@ -227,8 +233,9 @@ Where requests meet
 case                                      outcome
 ========================================  =====================================================================
 equal keys in one frame                   both leave in that frame, in a free order
-two lanes want one bank in one cycle      a round-robin arbiter grants one, the other waits a cycle in its
-                                          queue; both are written before either's watermark is taken
+two lanes want one bank in one cycle      a round-robin arbiter grants one, the other waits in its queue;
+                                          each lane's watermark is taken in the cycle its own single enters
+                                          the bank's write register
 late single for a frame being read        it is late by its stream's watermark, so it goes to the late queue
                                           and never to the bank
 carry into a full frame                   the single is dropped and counted in DROPPED
@@ -236,11 +243,46 @@ carry out of the window                   a single whose chunk is full at offset
 single 16 frames ahead                    waits with in_ready low; its key moves the watermark first
 ring write during a snapshot              a write to SNAPSHOT is ignored; a write to ENABLE, ALLOWANCE or
                                           CREDITS is stored and goes with the next configuration transfer
-ring read during a snapshot               status registers return an undefined value; STATUS is exact
+ring read during a snapshot               status registers return 0; STATUS is exact
 credit returned with none outstanding     ignored, the count stays at the CREDITS value
 late queue full                           the late single is dropped and counted in LATE_QUEUE_DROPS
 rst_n during a configuration transfer     the clk_core side takes the next transfer after reset; no port
                                           opens before it
-ring_rst_n during a transfer              the transfer is abandoned; the data path keeps its configuration
-                                          until the ring sends the defaults after the reset
+ring_rst_n during a transfer              the transfer is dropped; the data path keeps its configuration,
+                                          or takes the pending one, until the ring sends the defaults
+                                          after the reset
 ========================================  =====================================================================
+
+Late beat rules
+---------------
+
+The stager holds up to four late singles. It reads the late queue, one single a clk_div4 cycle, while
+the queue is not empty and the stager and the read in flight hold fewer than four. A late beat carries
+the stager's singles in lanes 0 up and empties the stager. At a clk_div4 edge where a beat can be sent,
+the packer chooses in this order:
+
+1. After a frame beat without out_frame_end, only the frame's next beat may go.
+2. If a frame beat is waiting, one late beat goes first when the stager holds a single and no late beat
+   has gone ahead of a waiting frame beat since the last out_frame_end beat. Otherwise the frame beat
+   goes.
+3. With no frame beat waiting, a late beat goes when the stager holds four singles, or when it holds at
+   least one and the late queue is empty with no read in flight.
+
+At most one late beat therefore goes ahead of a waiting frame at each frame boundary, and late beats go
+freely while no frame is waiting.
+
+Egress port rules
+-----------------
+
+Every decision is taken at a clk_div4 edge from the values before it.
+
+- The port is open at an edge when the configuration has been captured after reset and the ports are
+  not held.
+- The credit counter takes the CREDITS value at every edge where the port is closed and at the first
+  edge where it is open. From the next edge it counts one up for out_credit high and one down for each
+  beat sent, and never above the CREDITS value.
+- A beat is sent at an edge where the port is open, was open at the edge before, and the counter is
+  not zero. It shows as out_valid high for the following clk_div4 cycle.
+- Lanes with out_keep low carry zeros in out_data and out_carried. While out_valid is low the other
+  outputs hold the last beat.
+- BEATS_OUT counts every beat sent, frame or late.

@@ -143,6 +143,13 @@ control leaves it out of the close condition. Its lane keeps W equal to F, so th
 enabled its watermark already lies at the end of the newest closed frame. A single it then sends for a
 closed frame is late, and the stream takes part in the next close.
 
+Frame control counts a stream in the close condition while its ENABLE bit is set, and also while the
+last entry that its lane delivered was sent with the stream enabled. A stream that is disabled therefore
+holds back closes until every single that it wrote earlier has reached the banks. Disabling a stream
+discards its lane's input buffer without counting it, a waiting single or a held first transfer included.
+A stream disabled during the start step withdraws its first key, and the step starts its scan again. No
+frame closes while no stream is enabled, since the floor would otherwise run ahead of real time.
+
 The lateness allowance may change at any time. W never moves backwards, so a larger allowance cannot
 reopen a closed frame.
 
@@ -233,7 +240,8 @@ Frame control holds, in clk_core:
   release,
 - two leaf credits.
 
-A frame closes when it lies in the window and every enabled watermark is at or after its end. The oldest
+A frame closes when it lies in the window and every enabled watermark is at or after its end. At most
+one frame closes every two cycles. The oldest
 closed frame is read when a leaf credit is free: eight reads on eight consecutive cycles, streams 0 to 7,
 word {slot, stream} on every bank. The bank word b of stream s holds chunk index ``(b - s) mod C`` and is
 valid when that index is below the chunk's fill count. The read takes a leaf credit, and the tree returns
@@ -250,6 +258,11 @@ The sorter is the 8-input bitonic network of 6 compare-exchange stages, register
 stage. Invalid words sort last. At its input it marks every event whose key is before the frame's start
 key as carried. Its output is written into the free half of the leaf of that stream, with the count of
 valid events.
+
+Every key of a frame lies less than one frame length either side of the frame's start key, because a
+carried single comes only from the frame before. Two keys of one frame are therefore less than
+1024 C ticks apart, and the sorter and the merge nodes compare only the low ``log2(1024 C) + 1`` bits of
+the keys (13 bits at C = 4, 14 at C = 8), which gives the same order as the full serial compare.
 
 Each leaf presents its active half in order, with the last event flagged. A half with no event presents
 one empty token. Each merge node compares the heads of its two inputs and emits one item a cycle. The
@@ -269,7 +282,9 @@ credits are in the interface document.
 Late queue
 ~~~~~~~~~~
 
-The late queue holds 64 singles. It is written in clk_core and read in clk_div4. Its write pointer and
+The late queue holds 64 singles. It is written in clk_core and read in clk_div4. Its full flag is a
+register that rises at 63 singles, counting the write of the current cycle, so that a writer whose
+request was registered a cycle earlier still finds room. Its write pointer and
 read pointer are compared across the two clocks as timed paths, since both clocks come from one tree.
 
 Throughput and latency
@@ -371,8 +386,8 @@ the pipelines and handshakes below it. A reset of rst_n alone clears the data pa
 clk_core side of the ring handshakes, and keeps the ring registers. Since the ring bridge copies the whole
 configuration again after every rst_n, the data path then runs with the values that the ring reads back.
 
-Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The flops that
-sample rst_n and ring_rst_n themselves have none.
+Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The flops of the
+reset sequence, which sample rst_n, and the stages of every synchronizer have none.
 
 ring_rst_n
 ~~~~~~~~~~
@@ -385,16 +400,21 @@ path. The minimum length of ring_rst_n is 4 clk_ring cycles.
 Handshakes
 ~~~~~~~~~~
 
-The configuration crosses from clk_ring to clk_core by a toggle handshake that runs all the time: the ring
-side loads a holding register from the configuration registers and toggles its request, the clk_core side
+The configuration crosses from clk_ring to clk_core by a toggle handshake that runs all the time. The ring
+side loads a holding register from the configuration registers and toggles its request. The clk_core side
 sees the synchronized toggle, captures the holding register and toggles its acknowledge, and the ring side
-starts the next transfer once it sees that acknowledge. A write to a configuration register therefore
-reaches the data path within two transfers. The status snapshot works the same way in the other direction,
-started by a ring write.
+starts the next transfer once it sees that acknowledge. A transfer takes three clk_ring cycles, so a write
+to a configuration register reaches the data path within about 60 ns. The status snapshot works the same
+way in the other direction, started by a ring write.
 
-Neither handshake starts a transfer while either reset is in effect. Each side loads its seen register
-from the other side's synchronized toggle when it leaves reset. A reset of one side alone therefore makes
-no false request and loses no acknowledge.
+Neither handshake starts a transfer while either reset is in effect. The clk_core side's seen register
+follows the synchronized request in every cycle of its own reset or of a ring reset, and takes nothing
+then. A ring reset clears the ring side's request, and a transfer that it catches is dropped, so the data
+path takes only the pending value or, after the reset, the defaults. This relies on clk_core seeing
+ring_rst_n two clk_core cycles after it falls, long before the ring side has finished its minimum of four
+clk_ring cycles. A reset of one side alone therefore makes no false request and loses no acknowledge. The
+ring side may miss a short logic reset of clk_core (9 cycles), which only delays a transfer, since the
+clk_core side takes none during its reset.
 
 Modes
 -----
