@@ -149,3 +149,50 @@ Second round
      - serious
      - Before a single waits, its lane sends a watermark update that takes in its key.
      - bench run allowance; protocol models
+
+Protocol models
+---------------
+
+The Murphi models of the frame-slot protocol (Frame-slot protocol models) found the rows below. Their
+sizes and cuts are given there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A stream disabled in traffic left the close condition at once, while its queue still held writes
+       for open frames, which could then land in a frame already read.
+     - serious
+     - Every lane entry carries the stream's enable, and frame control counts the stream until the last
+       entry that it delivered was sent disabled.
+     - message model; bench run enable
+   * - M2
+     - A stream enabled in traffic could judge a single on time for a frame that closed without it,
+       because the floor reaches the lane through a register.
+     - serious
+     - The lane takes an ENABLE change at its second clk_div2 edge, after W has taken the floor. The
+       pipeline model has no ENABLE writes, so this timing rests on the bench alone and stays listed as
+       a risk.
+     - bench run enable
+   * - M3
+     - With no stream enabled, frames closed with an empty condition and S ran ahead of detector time
+       until the key order broke.
+     - serious
+     - No frame closes while no stream is enabled.
+     - message model; bench run enable
+   * - M4
+     - A credit return as a one-cycle pulse lost credits between the lane's edges and stopped the lane.
+     - minor
+     - The return is a count held until the lane's next edge.
+     - pipeline model
+   * - M5
+     - A two-cycle watermark compare that did not carry its frame closed f + 1 on f's result.
+     - minor
+     - The compare is redone after each close, so at most one frame closes every two cycles.
+     - pipeline model

@@ -85,7 +85,7 @@ Watermarks
 Each stream has a watermark W, kept by its ingress lane. After every accepted transfer with key k,
 W becomes the latest of W, ``k - A`` and F, where A is the lateness allowance (a ring register) and F is the
 floor from frame control: the start key of the oldest frame that is not closed. W never moves backwards.
-A lane also takes F into W in a cycle with no transfer. A disabled stream's W follows F.
+A lane also takes F into W in a cycle with no transfer, so a disabled stream's W keeps up with F.
 
 Frame f closes when the watermark of every enabled stream is at or after the end of f. Frames close in
 order, one at a time, and only while they lie in the window (offset 15 or less).
@@ -139,9 +139,11 @@ Enabling and disabling streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A disabled stream's in_ready stays high and its transfers are discarded without being counted. Frame
-control leaves it out of the close condition. Its lane keeps W equal to F, so that when the stream is
-enabled its watermark already lies at the end of the newest closed frame. A single it then sends for a
-closed frame is late, and the stream takes part in the next close.
+control leaves it out of the close condition. Its lane keeps W at the latest of W and F, so that when the
+stream is enabled its watermark already lies at or after the end of the newest closed frame. The lane
+takes an ENABLE change only at its second clk_div2 edge, so its W has taken a floor sampled with the change
+before its first decision. A single it then sends for a closed frame is late, and the stream takes part in
+the next close.
 
 Frame control counts a stream in the close condition while its ENABLE bit is set, and also while the
 last entry that its lane delivered was sent with the stream enabled. A stream that is disabled therefore
