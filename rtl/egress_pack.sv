@@ -140,6 +140,7 @@ module egress_pack #(
   logic                   in_frame;
   logic                   boundary_pending;
   logic [3:0]             credit_count;
+  logic [3:0]             credit_limit;    // CREDITS as taken when the port opened
   logic [4:0]             credit_sum;
   logic [3:0]             credit_next;
   logic [3:0][63:0]       send_events;
@@ -163,9 +164,10 @@ module egress_pack #(
 
   assign landing_lane = send_late ? 2'd0 : stager_count[1:0];
 
-  // The matcher may return a credit it never had. The count is held to cfg_credits.
+  // The matcher may return a credit it never had. The count is held to the CREDITS value taken when
+  // the port opened, since a later write of CREDITS applies only after the next rst_n.
   assign credit_sum = {1'b0, credit_count} + {4'b0000, out_credit} - {4'b0000, send};
-  assign credit_next = (credit_sum > {1'b0, cfg_credits}) ? cfg_credits : credit_sum[3:0];
+  assign credit_next = (credit_sum > {1'b0, credit_limit}) ? credit_limit : credit_sum[3:0];
 
   // Lanes without an event go out as zeros.
   assign send_events = send_slot ? beat_event[7:4] : beat_event[3:0];
@@ -198,6 +200,7 @@ module egress_pack #(
       in_frame <= 1'b0;
       boundary_pending <= 1'b1;
       credit_count <= '0;
+      credit_limit <= '0;
       port_was_open <= 1'b0;
       beats_out <= '0;
     end else begin
@@ -211,6 +214,9 @@ module egress_pack #(
         boundary_pending <= 1'b0;
       end
       credit_count <= port_counting ? credit_next : cfg_credits;
+      if (!port_counting) begin
+        credit_limit <= cfg_credits;
+      end
       port_was_open <= port_open;
       beats_out <= beats_out + 32'(send);
     end
