@@ -285,8 +285,8 @@ Late queue
 ~~~~~~~~~~
 
 The late queue holds 64 singles. It is written in clk_core and read in clk_div4. Its full flag is a
-register that rises at 63 singles, counting the write of the current cycle, so that a writer whose
-request was registered a cycle earlier still finds room. Its write pointer and
+register that counts the write of the current cycle, and the crossbar decides each late write in the
+cycle that it sees the flag low, so no write is in flight past the flag. Its write pointer and
 read pointer are compared across the two clocks as timed paths, since both clocks come from one tree.
 
 Throughput and latency

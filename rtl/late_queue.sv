@@ -47,15 +47,15 @@ module late_queue (
     end
   end
 
-  // Full is raised at ENTRIES - 1 taken entries, counting this cycle's write, so a writer whose
-  // request register follows late_full by one cycle still has room for the write in flight.
+  // Full counts this cycle's write. The writer must decide each write in the cycle that it sees
+  // late_full low, so no write is ever in flight past the flag.
   assign write_occupancy = write_pointer + 7'(late_write_valid) - read_pointer;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin
       late_full <= 1'b0;
     end else begin
-      late_full <= write_occupancy >= 7'(ENTRIES - 1);
+      late_full <= write_occupancy >= 7'(ENTRIES);
     end
   end
 

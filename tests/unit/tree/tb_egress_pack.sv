@@ -181,7 +181,7 @@ module tb_egress_pack;
       root_valid <= 1'b0;
     end
 
-    if (!rst && !late_full && phase_cycle < late_burst_cycles && $urandom_range(0, 99) < late_percent) begin
+    if (!rst && !late_full && !late_write_valid && phase_cycle < late_burst_cycles && $urandom_range(0, 99) < late_percent) begin
       late_write_valid <= 1'b1;
       late_write_data <= {32'hABCD_0000 | 32'(late_serial), $urandom};
       late_expected.push_back({32'hABCD_0000 | 32'(late_serial), 32'd0});

@@ -156,7 +156,7 @@ module tb_four_state;
     end
 
     late_write_valid <= 1'b0;
-    if (!rst && !late_full && late_sent < LATE_EVENTS && frames_sent >= 2) begin
+    if (!rst && !late_full && !late_write_valid && late_sent < LATE_EVENTS && frames_sent >= 2) begin
       late_write_valid <= 1'b1;
       late_write_data <= {32'(late_sent), 32'h0000_0001};
       late_sent = late_sent + 1;

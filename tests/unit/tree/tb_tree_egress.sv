@@ -160,7 +160,7 @@ module tb_tree_egress;
     end
 
     late_write_valid <= 1'b0;
-    if (!rst && !late_full && $urandom_range(0, 999) < late_percent) begin
+    if (!rst && !late_full && !late_write_valid && $urandom_range(0, 999) < late_percent) begin
       late_write_valid <= 1'b1;
       late_write_data <= {32'(late_written), 32'hCAFE_0000};
       late_written++;
