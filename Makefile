@@ -11,17 +11,18 @@ all: ci
 
 # FUNCTION
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 # UNIT BENCHES
 unit:
 	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
 
 -include flow/flow.mk
+-include flow/sizing.mk
 -include protocol/model.mk
 
 # CONTINUOUS INTEGRATION
-ci: check-function place check-floorplan check-early
+ci: check-function legalize check-floorplan check-early
 
 clean:
 	rm -rf build/*
