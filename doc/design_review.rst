@@ -45,7 +45,7 @@ First round
      - An asynchronous rst_n could set the divider's phase a cycle apart from the neighbours'.
      - serious
      - rst_n is synchronous, and the phase follows its release (see C1).
-     - bench run phase
+     - bench run reset_core
    * - R6
      - A reset of one side of a toggle handshake made a false request or lost an acknowledge.
      - serious
@@ -57,7 +57,7 @@ First round
        wrong slot every 67.1 ms.
      - serious
      - Frames are numbered from R's start key, which advances by one frame length modulo 2^32.
-     - bench run wrap; reference model at every width
+     - bench run wrap, at width 4 only
    * - R8
      - A separate end-of-frame marker and one beat register made a frame take 17 beats (941 events per
        1000 cycles).
@@ -93,7 +93,7 @@ First round
      - An allowance of 15 frames or more deadlocks the window.
      - minor
      - The ALLOWANCE register stores at most 15 frames less one tick.
-     - bench run allowance
+     - bench runs window and ring; message model
 
 Second round
 ------------
@@ -114,14 +114,14 @@ Second round
      - serious
      - The divide counter is held at 0 through the logic reset and starts at a fixed edge after rst_n is
        sampled high. in_phase and out_phase carry the phase to the neighbours.
-     - bench run phase, resets of every length modulo 4
+     - bench run reset_core, resets of every length modulo 4
    * - C2
      - A stream with no events in a frame left its leaf with nothing to carry the last-event flag, so the
        merge node waited for the next frame or hung.
      - serious
      - A leaf half with no event presents one empty token, and a node whose inputs were both empty emits
        one. A wholly empty frame sends nothing on egress.
-     - bench run streams
+     - bench run enable (a stream of idle markers only); tree unit bench
    * - C3
      - The first frame's start key and the watermarks had no defined value after reset, so a first key far
        from 0 hung the block or made every single late.
@@ -135,20 +135,20 @@ Second round
      - serious
      - A lane's watermark never moves backwards and never lies before the floor F, the end of the newest
        closed frame.
-     - bench run streams; protocol models
+     - bench run enable; message model
    * - C5
      - rst_n alone returned the clk_core copies of the configuration to their defaults while the ring
        still read back the programmed values.
      - serious
      - The configuration handshake runs all the time, and the ports open only once a full configuration
        has been captured after reset.
-     - bench run reset_core
+     - bench runs credits and reset_core
    * - C6
      - With an allowance between 14 and 15 frames, a single 16 frames ahead waited with its watermark
        update stuck behind it, and R never closed.
      - serious
      - Before a single waits, its lane sends a watermark update that takes in its key.
-     - bench run allowance; protocol models
+     - bench run window (largest allowance, sparse streams); protocol models
 
 Protocol models
 ---------------
