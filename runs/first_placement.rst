@@ -2,7 +2,12 @@ First placement
 ===============
 
 The first full netlist (width 4, flat ORFS synthesis) went through the project's floorplan, scan swap,
-global placement and scan stitch. Detailed placement was stopped in its electrical repair.
+global placement and scan stitch in two runs. Detailed placement was stopped in its electrical repair.
+
+- Run A removed the synthesis buffers before sizing the core. Its figures are below.
+- Run B is the committed flow (commit 12ad2c5, repeated from a clean clone as CI runs it), which keeps
+  the synthesis buffers, builds a buffer tree for scan_enable by chain, and legalizes the global placement
+  for the checks. Its figures follow run A's.
 
 What the tools said
 -------------------
@@ -18,12 +23,26 @@ What the tools said
     Design area 17699 um^2 52% utilization.
     worst slack max -358550.69
 
+Run B::
+
+    [INFO FLW-0020] outline: 20290 flops, 19115.1 um2 of cells and macros with flops as SDFHx1_ASAP7_75t_R
+    [INFO FLW-0024] core 382.482 x 96.120 um at 52.0%
+    [INFO IFP-0105] Number of instances:                 132445
+    [INFO GPL-0042] Number of overflowed tiles: 3037 (2.62%)
+    [INFO GPL-1014] Final placement area: 19853.59 (+0.63%)
+    Design area 19232 um^2 52% utilization.
+    worst slack max -2177.61
+    tns max -12332540.00
+
 Diagnosis
 ---------
 
-- The outline follows the sizing: 20,286 flops counted as SDFHx1 give a core of 367.47 x 92.07 um, about
-  1.45 times the plan's 310 x 78 um, because the netlist is 2.6 times the planned cell count.
-- The worst slack of -358 ns after global placement is not a timing figure. Synthesis buffers are removed
+- The outline follows the sizing. Counted with every flop as SDFHx1, the netlist gives a core of
+  367.47 x 92.07 um without the synthesis buffers (run A) and 382.48 x 96.12 um with them (run B), about
+  1.4 and 1.5 times the plan's 310 x 78 um, because the netlist is 2.6 times the planned cell count.
+- Run B's worst slack of -2.18 ns at global placement is an estimate with no repair of slew and fanout
+  yet, so it does not yet say how far placed timing is from the period.
+- Run A's worst slack of -358 ns after global placement is not a timing figure. Synthesis buffers are removed
   before the floorplan, and two nets are left with 14,830 loads (the logic reset) and 20,286 loads
   (scan_enable after the swap), whose estimated slews swamp every path through them.
 - repair_design in the timing-driven placer did not finish its first pass in 20 minutes on 112,000 nets.

@@ -24,7 +24,7 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - \-
      - \-
      - 150,046 cells, 19,375 um2 at width 4
-   * - first placement of the full netlist (First placement)
+   * - first placement, run A (First placement)
      - global placement and scan stitch; detailed placement stopped in repair
      - not valid, see the record
      - \-
@@ -32,3 +32,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 2.03% of tiles
      - \-
      - core 367.47 x 92.07 um, 52%
+   * - first placement, run B, committed flow (First placement)
+     - legalized global placement with chains; floorplan check and early sign-off
+     - -2,178 before repair
+     - -12,333 before repair
+     - \-
+     - 2.62% of tiles
+     - \-
+     - core 382.48 x 96.12 um, 52%

@@ -90,8 +90,9 @@ the leaves; ASAP7 has no multiplexer cell, and every flop carries a synchronous 
 costs five to seven cells here. Nothing was cut or padded.
 
 The flat synthesis of the flow at width 4 gives 132,362 cells, of which 20,751 are buffers and ties. That
-stays below the size limit of 150,000 logic cells. The flat netlist has 20,286 flops, and the floorplan
-stage sizes the core at 367.47 x 92.07 um for 52% with every flop counted as SDFHx1.
+stays below the size limit of 150,000 logic cells. The flat netlist has about 20,290 flops, and the
+floorplan stage of the committed flow sizes the core at 382.48 x 96.12 um for 52% with every flop counted
+as SDFHx1 (First placement, run B).
 
 Notes
 -----

@@ -15,16 +15,17 @@
      - bench run latency, commit 738a542
    * - outline
      - 4:1, 52% at the start
-     - core 367.47 x 92.07 um (33,833 um2), 52.3% after global placement
+     - core 382.48 x 96.12 um (36,764 um2), 52% after global placement
      - First placement
    * - placed cells
      - about 50,000
-     - 132,362 after flat synthesis at width 4 (111,616 after buffer removal)
+     - 132,445 instances at the floorplan, width 4
      - Sizing of the chunk width; First placement
    * - clk_core setup at SS, placed
      - WNS no worse than -44 ps
-     - not measured: detailed placement's repair did not finish
-     - First placement
+     - not measured: detailed placement's repair did not finish (-2.18 ns at global placement, before
+       any repair)
+     - First placement, run B
    * - setup and hold at SS and FF, both modes, routed
      - no negative slack
      - not run
