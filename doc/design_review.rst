@@ -171,7 +171,8 @@ sizes and cuts are given there.
      - serious
      - Every lane entry carries the stream's enable, and frame control counts the stream until the last
        entry that it delivered was sent disabled.
-     - message model; bench run enable
+     - message model; bench run enable, which fails: frames stop closing once a stream is disabled in
+       traffic (listed in signoff/pending, cause not found yet)
    * - M2
      - A stream enabled in traffic could judge a single on time for a frame that closed without it,
        because the floor reaches the lane through a register.

@@ -10,7 +10,8 @@ package helston_model;
     FATE_CARRIED,
     FATE_LATE,
     FATE_DROPPED,
-    FATE_IDLE
+    FATE_IDLE,
+    FATE_DISCARDED
   } fate_e;
 
   // Positions are ticks from the grid's start key on an unwrapped time line.
@@ -61,7 +62,6 @@ package helston_model;
     logic [31:0] origin_key;
     logic [31:0] anchor_key;
     longint      anchor_position;
-    longint      grid_cycle;
     bit          first_held[STREAMS];
     int          first_id[STREAMS];
 
@@ -113,7 +113,6 @@ package helston_model;
       origin_key = 0;
       anchor_key = 0;
       anchor_position = 0;
-      grid_cycle = 0;
       last_frame_sent = -1;
       closable = 0;
       close_cycle.delete();
@@ -160,11 +159,50 @@ package helston_model;
       enable[stream] = 0;
     endfunction
 
-    // The lane's watermark equals the floor when the stream is enabled
+    // A disabled lane keeps W at the latest of W and F, so the floor bounds it when the stream returns
     function void enable_stream(int stream, longint floor_low, longint floor_high);
       enable[stream] = 1;
-      watermark_low[stream] = floor_low;
-      watermark_high[stream] = floor_high;
+      watermark_low[stream] = max2(watermark_low[stream], floor_low);
+      watermark_high[stream] = max2(watermark_high[stream], floor_high);
+    endfunction
+
+    // Disabling a stream discards what its lane still holds, uncounted
+    function void discard(int id);
+      int stream;
+      longint target;
+      int kept[$];
+
+      stream = singles[id].stream;
+      target = singles[id].target;
+      case (singles[id].fate)
+        FATE_IDLE, FATE_DISCARDED: return;
+        FATE_LATE: late_count[stream]--;
+        FATE_DROPPED: dropped_count[stream]--;
+        FATE_CARRIED: carried_count[stream]--;
+        FATE_PENDING: begin
+          foreach (suspended_items[stream][i]) begin
+            if (suspended_items[stream][i] != id) begin
+              kept.push_back(suspended_items[stream][i]);
+            end
+          end
+          suspended_items[stream] = kept;
+          kept.delete();
+        end
+        default: ;
+      endcase
+      if (singles[id].fate inside {FATE_PLACED, FATE_CARRIED}) begin
+        fill[stream][target] = fill_of(stream, target) - 1;
+        if (members.exists(target)) begin
+          foreach (members[target][i]) begin
+            if (members[target][i] != id) begin
+              kept.push_back(members[target][i]);
+            end
+          end
+          members[target] = kept;
+        end
+      end
+      singles_count[stream]--;
+      singles[id].fate = FATE_DISCARDED;
     endfunction
 
     // KEYS AND FRAMES
@@ -246,14 +284,14 @@ package helston_model;
         end
         first_held[stream] = 1;
         first_id[stream] = id;
-        set_grid(cycle);
+        set_grid();
         return;
       end
 
       judge(id);
     endfunction
 
-    function void set_grid(longint cycle);
+    function void set_grid();
       logic [31:0] earliest;
       bit any;
 
@@ -281,7 +319,6 @@ package helston_model;
       anchor_key = origin_key;
       anchor_position = 0;
       grid_set = 1;
-      grid_cycle = cycle;
       for (int s = 0; s < STREAMS; s++) begin
         watermark_low[s] = 0;
         watermark_high[s] = 0;
@@ -304,6 +341,10 @@ package helston_model;
       entry.position = locate(entry.data[63:32]);
       entry.frame = frame_of(entry.position);
       frame_end = (entry.frame + 1) * frame_length;
+
+      // A frame that has left was closed, so every enabled watermark lies at or after its end
+      watermark_low[stream] = max2(watermark_low[stream], (last_frame_sent + 1) * frame_length);
+      watermark_high[stream] = max2(watermark_high[stream], watermark_low[stream]);
 
       if (entry.fate == FATE_IDLE) begin
         singles[id] = entry;
@@ -332,7 +373,6 @@ package helston_model;
     function void update_closable(longint cycle);
       longint limit;
       limit = frame_of(floor_low());
-      if (limit - closable > 100) $display("closable jump %0d -> %0d at %0d", closable, limit, cycle);
       while (closable < limit) begin
         close_cycle[closable] = cycle;
         closable++;
@@ -513,6 +553,11 @@ package helston_model;
       end
       if (frame <= last_frame_sent) begin
         fail($sformatf("frame %0d sent after frame %0d", frame, last_frame_sent));
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        if (enable[s] && watermark_high[s] < (frame + 1) * frame_length) begin
+          fail($sformatf("frame %0d left before the watermark of stream %0d reached its end", frame, s));
+        end
       end
 
       sent_members.delete();

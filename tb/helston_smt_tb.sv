@@ -25,14 +25,14 @@ module helston_smt_tb;
 
   localparam logic [23:0] ID_MARK = 24'h48534D;
 
-  // A ring write reaches the data path within two transfers of about 80 ns; we allow five times that
-  localparam real SETTLE_NS = 400.0;
+  // A ring write reaches the data path within about 60 ns; we allow three times that
+  localparam real SETTLE_NS = 200.0;
   localparam int QUIET_CYCLES = 400;
 
   // PORTS
-  logic         clk_core;
-  logic         rst_n;
-  logic         clk_ring;
+  logic         clk_core = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         clk_ring = 1'b0;
   logic         ring_rst_n;
   logic         scan_mode;
   logic         scan_enable;
@@ -86,11 +86,11 @@ module helston_smt_tb;
   string        test_name;
   int           seed;
   real          period_ns;
-  bit           started;
-  bit           failed;
+  bit           started = 1'b0;
+  bit           failed = 1'b0;
   bit           trace;
-  longint       cycle;
-  longint       ring_cycle;
+  longint       cycle = 0;
+  longint       ring_cycle = 0;
   helston_model model;
   int           chunk_events;
   longint       frame_length;
@@ -114,14 +114,18 @@ module helston_smt_tb;
   endfunction
 
   // CLOCKS
+  // Edges are placed on an accumulated time, so the period holds on average at 1 ps precision
   initial begin
+    real next_edge;
     clk_core = 0;
     period_ns = 0.8889;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("no +period_ns given, using %0.4f ns", period_ns);
     end
+    next_edge = 0.0;
     forever begin
-      #(period_ns / 2.0);
+      next_edge = next_edge + period_ns / 2.0;
+      #(next_edge - $realtime);
       clk_core = ~clk_core;
     end
   end
@@ -154,7 +158,6 @@ module helston_smt_tb;
   bit     ports_open;
   longint open_cycle;
   bit     closing;
-  int     resets_done;
 
   function automatic bit div2_edge(longint m);
     if (!phase_known || m < release_edge + 3) begin
@@ -191,7 +194,6 @@ module helston_smt_tb;
   // INGRESS STIMULUS
   logic [63:0] offer_queue[8][$];
   int          offer_rate[8];
-  int          offer_id[8];
   bit          transferred[8];
   bit          stream_quiet[8];
   int          next_id;
@@ -200,6 +202,7 @@ module helston_smt_tb;
   int          discarded[8];
   longint      last_transfer_cycle;
   longint      gen_high[8];
+  longint      accepted_high[8];
   logic [31:0] grid_key;
   longint      allowance_ceiling;
 
@@ -244,19 +247,6 @@ module helston_smt_tb;
     track_key(stream, position);
   endfunction
 
-  function automatic void push_raw(int stream, logic [63:0] data);
-    offer_queue[stream].push_back(data);
-  endfunction
-
-  function automatic bit offers_empty();
-    for (int s = 0; s < 8; s++) begin
-      if (offer_queue[s].size() != 0 || in_valid[s]) begin
-        return 0;
-      end
-    end
-    return 1;
-  endfunction
-
   function automatic void flush_offers();
     for (int s = 0; s < 8; s++) begin
       offer_queue[s].delete();
@@ -274,7 +264,6 @@ module helston_smt_tb;
   longint      credit_edge;
   bit          credit_is_extra;
   int          beats_out;
-  int          max_outstanding;
   longint      last_beat_cycle;
   bit          frame_open;
   logic [63:0] frame_events[$];
@@ -282,14 +271,20 @@ module helston_smt_tb;
   longint      frame_first_cycle;
   longint      first_beat[longint];
   longint      last_beat[longint];
-  int          frame_event_count[longint];
-  int          frames_out;
   int          carried_seen[8];
-  int          late_seen_count;
+  int          late_beats_full;
+  int          late_beats_partial;
+  int          stream_seen[8];
   int          last_late_id[8];
   longint      release_queue_frame[$];
   longint      release_queue_cycle[$];
   longint      released_floor;
+  bit          held_beat_valid;
+  logic [255:0] held_data;
+  logic [3:0]  held_keep;
+  logic [3:0]  held_carried;
+  logic        held_late;
+  logic        held_frame_end;
   longint      beat_log_cycle[$];
   int          beat_log_events[$];
 
@@ -429,9 +424,9 @@ module helston_smt_tb;
       end else begin
         ports_open = 1;
         open_cycle = m;
+        held_beat_valid = 0;
         outstanding = 0;
         owed = 0;
-        max_outstanding = 0;
         credit_limit = (reg_credits == 0) ? 1 : int'(reg_credits);
         note($sformatf("ports open %0d cycles after release, credits %0d", m - release_edge, credit_limit));
       end
@@ -442,14 +437,8 @@ module helston_smt_tb;
   endfunction
 
   // EGRESS
+  // A beat after edge m was decided from the count before m, so the credit sampled at m comes after it
   function automatic void egress_edge(longint m);
-    if (credit_edge == m) begin
-      if (!credit_is_extra) begin
-        outstanding--;
-      end
-      credit_edge = -1;
-    end
-
     if (closing && m >= hold_out_edge) begin
       closing = 0;
       frame_open = 0;
@@ -463,20 +452,43 @@ module helston_smt_tb;
       end else if (!ports_open) begin
         fail("out_valid is high while the egress is held");
       end else begin
+        if (m == open_cycle) begin
+          fail("a beat left at the edge where the port opened");
+        end
         outstanding++;
         owed++;
         beats_out++;
         last_beat_cycle = m;
-        if (outstanding > max_outstanding) begin
-          max_outstanding = outstanding;
-        end
         if (outstanding > credit_limit) begin
           fail($sformatf("%0d beats outstanding against %0d credits", outstanding, credit_limit));
         end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!out_keep[lane] && (out_data[64 * lane +: 64] != 0 || out_carried[lane])) begin
+            fail($sformatf("lane %0d without an event does not carry zeros", lane));
+          end
+        end
         take_beat(m);
+        held_beat_valid = 1;
+        held_data = out_data;
+        held_keep = out_keep;
+        held_carried = out_carried;
+        held_late = out_late;
+        held_frame_end = out_frame_end;
       end
     end else if (out_valid !== 1'b0 && ports_open) begin
       fail("out_valid is unknown");
+    end else if (ports_open && held_beat_valid) begin
+      if (out_data !== held_data || out_keep !== held_keep || out_carried !== held_carried ||
+          out_late !== held_late || out_frame_end !== held_frame_end) begin
+        fail("the egress outputs did not hold the last beat while out_valid was low");
+      end
+    end
+
+    if (credit_edge == m) begin
+      if (!credit_is_extra) begin
+        outstanding--;
+      end
+      credit_edge = -1;
     end
 
     out_credit = 0;
@@ -539,6 +551,11 @@ module helston_smt_tb;
           take_late(out_data[64 * lane +: 64]);
         end
       end
+      if (out_keep == 4'b1111) begin
+        late_beats_full++;
+      end else begin
+        late_beats_partial++;
+      end
       return;
     end
 
@@ -586,8 +603,8 @@ module helston_smt_tb;
       fail($sformatf("late singles of stream %0d leave out of arrival order", stream));
     end
     model.singles[id].seen = 1;
+    stream_seen[stream]++;
     last_late_id[stream] = id;
-    late_seen_count++;
   endfunction
 
   function automatic void finish_frame(longint m);
@@ -629,6 +646,7 @@ module helston_smt_tb;
         fail($sformatf("event %0d sent twice", id));
       end
       model.singles[id].seen = 1;
+      stream_seen[stream_of(data)]++;
       observed.push_back(id);
       observed_set[id] = 1;
       if (frame_carried[i]) begin
@@ -659,8 +677,6 @@ module helston_smt_tb;
 
     first_beat[frame] = frame_first_cycle;
     last_beat[frame] = m;
-    frame_event_count[frame] = observed.size();
-    frames_out++;
     release_queue_frame.push_back(frame);
     release_queue_cycle.push_back(frame_first_cycle);
   endfunction
@@ -701,6 +717,9 @@ module helston_smt_tb;
     end
     model.accept(stream, data, at, released_at(at), (data[15:0] != 0) ? id_of(data) : idle_id);
     check_model();
+    if (model.grid_set && model.position_of(data[63:32]) > accepted_high[stream]) begin
+      accepted_high[stream] = model.position_of(data[63:32]);
+    end
   endfunction
 
   function automatic void drive_offers();
@@ -738,7 +757,6 @@ module helston_smt_tb;
   bit          ring_reset_active;
   longint      ring_reset_cycle;
   longint      ring_release_cycle;
-  int          ring_bytes_seen;
 
   always @(negedge clk_ring) begin
     if (started && !failed) begin
@@ -765,7 +783,6 @@ module helston_smt_tb;
           fail($sformatf("ring byte %0d of request %0d is %h, expected %h", sent.position, sent.request,
                          ring_out_data, sent.expect_value));
         end
-        ring_bytes_seen++;
         if (sent.request >= 0) begin
           logic [47:0] bytes;
           bytes = ring_result.exists(sent.request) ? ring_result[sent.request] : 48'h0;
@@ -793,828 +810,525 @@ module helston_smt_tb;
     ring_history[(ring_cycle + 1) % 8] = drive;
   endfunction
 
-  function automatic int queue_packet(logic [1:0] op, logic [5:0] hop, logic [7:0] address, logic [31:0] data,
-                                      int length);
-    int request;
-    logic [7:0] bytes[6];
-    request = next_request++;
-    bytes[0] = {op, hop};
-    bytes[1] = address;
-    bytes[2] = data[7:0];
-    bytes[3] = data[15:8];
-    bytes[4] = data[23:16];
-    bytes[5] = data[31:24];
-    for (int i = 0; i < length; i++) begin
-      ring_byte_t item;
-      item.valid = 1;
-      item.data = bytes[i];
-      item.request = (length == 6) ? request : -1;
-      item.position = i;
-      item.expect_value = bytes[i];
-      item.expect_mask = 8'hFF;
-      if (i == 0) begin
-        if (op == OP_WRITE || op == OP_READ) begin
-          item.expect_value = (hop == 0) ? {OP_DONE, 6'd0} : {op, hop - 6'd1};
-        end
-        if (length < 6) begin
-          item.expect_mask = 8'h00;
-        end
-      end
-      if (i >= 2 && ((op == OP_READ && hop == 0) || length < 6)) begin
-        item.expect_mask = 8'h00;
-      end
-      ring_tx.push_back(item);
-    end
-    return request;
-  endfunction
-
-  function automatic void queue_gap(int cycles);
-    for (int i = 0; i < cycles; i++) begin
-      ring_byte_t item;
-      item.valid = 0;
-      item.data = 0;
-      item.request = -1;
-      item.position = 0;
-      item.expect_value = 0;
-      item.expect_mask = 0;
-      ring_tx.push_back(item);
-    end
-  endfunction
-
-  task automatic wait_request(int request, output bit done);
-    int waited;
-    waited = 0;
-    while (!ring_done.exists(request) && waited < 200) begin
-      @(negedge clk_ring);
-      waited++;
-    end
-    done = ring_done.exists(request);
-  endtask
-
-  function automatic logic [31:0] result_data(int request);
-    return ring_result[request][47:16];
-  endfunction
-
-  task automatic ring_access(logic [1:0] op, logic [5:0] hop, logic [7:0] address, logic [31:0] data,
-                             output logic [31:0] result);
-    int request;
-    bit done;
-    request = queue_packet(op, hop, address, data, 6);
-    wait_request(request, done);
-    if (!done) begin
-      fail($sformatf("ring request to address %h never came back", address));
-    end
-    result = result_data(request);
-  endtask
-
-  function automatic void shadow_write(logic [7:0] address, logic [31:0] data);
-    case (address)
-      REG_ENABLE: reg_enable = data[7:0];
-      REG_ALLOWANCE: reg_allowance = 16'(model.stored_allowance(longint'(data[15:0])));
-      REG_CREDITS: reg_credits = (data[3:0] == 0) ? 4'd1 : data[3:0];
-      default: ;
-    endcase
-  endfunction
-
   function automatic void shadow_defaults();
     reg_enable = 8'hFF;
     reg_allowance = 16'h0;
     reg_credits = 4'd8;
   endfunction
 
-  function automatic bit shadow_known(logic [7:0] address, output logic [31:0] value);
-    value = 0;
-    case (address)
-      REG_ID: value = {ID_MARK, 8'(chunk_events)};
-      REG_ENABLE: value = {24'h0, reg_enable};
-      REG_ALLOWANCE: value = {16'h0, reg_allowance};
-      REG_CREDITS: value = {28'h0, reg_credits};
-      REG_SNAPSHOT: value = 0;
-      REG_STATUS: return 0;
-      default: begin
-        if (address >= 8'h10 && address <= 8'h32) begin
-          return 0;
-        end
-      end
-    endcase
-    return 1;
-  endfunction
-
-  task automatic ring_write(logic [7:0] address, logic [31:0] data);
-    logic [31:0] result;
-    ring_access(OP_WRITE, 0, address, data, result);
-    shadow_write(address, data);
-  endtask
-
-  task automatic ring_read(logic [7:0] address, output logic [31:0] value);
-    ring_access(OP_READ, 0, address, 32'hA5A5_5A5A, value);
-  endtask
-
-  task automatic ring_expect(logic [7:0] address);
-    logic [31:0] value;
-    logic [31:0] expected;
-    ring_read(address, value);
-    if (shadow_known(address, expected) && value !== expected) begin
-      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
-    end
-  endtask
-
-  task automatic ring_read_block(logic [7:0] addresses[$], output logic [31:0] values[$]);
-    int requests[$];
-    bit done;
-    values.delete();
-    foreach (addresses[i]) begin
-      requests.push_back(queue_packet(OP_READ, 0, addresses[i], 32'h0, 6));
-    end
-    foreach (requests[i]) begin
-      wait_request(requests[i], done);
-      if (!done) begin
-        fail($sformatf("ring read of %h never came back", addresses[i]));
-      end
-      values.push_back(result_data(requests[i]));
-    end
-  endtask
-
-  // CONFIGURATION SEEN BY THE DATA PATH
-  task automatic settle();
-    #(SETTLE_NS);
-  endtask
-
-  task automatic set_allowance(longint value);
-    longint stored;
-    stored = model.stored_allowance(value);
-    model.change_allowance(stored);
-    if (stored > allowance_ceiling) begin
-      allowance_ceiling = stored;
-    end
-    ring_write(REG_ALLOWANCE, value[31:0]);
-    settle();
-    model.set_allowance(stored);
-  endtask
-
-  // The streams whose bit changes must be quiet until this returns
-  task automatic set_enable(logic [7:0] mask);
-    logic [7:0] previous;
-    longint floor_low;
-    longint floor_high;
-    previous = model.enable;
-    for (int s = 0; s < 8; s++) begin
-      if (previous[s] != mask[s]) begin
-        stream_quiet[s] = 1;
-      end
-    end
-    wait_quiet(previous ^ mask);
-    for (int s = 0; s < 8; s++) begin
-      if (previous[s] && !mask[s]) begin
-        model.disable_stream(s);
-      end
-    end
-    ring_write(REG_ENABLE, {24'h0, mask});
-    settle();
-    floor_low = (model.last_frame_sent + 1) * frame_length;
-    floor_high = model.frame_of(model.floor_high()) * frame_length;
-    if (floor_high < floor_low) begin
-      floor_high = floor_low;
-    end
-    for (int s = 0; s < 8; s++) begin
-      if (!previous[s] && mask[s]) begin
-        model.enable_stream(s, floor_low, floor_high);
-      end
-      stream_quiet[s] = 0;
-    end
-  endtask
-
-  task automatic wait_quiet(logic [7:0] streams);
-    int waited;
-    waited = 0;
-    while ((in_valid & streams) != 0 && waited < 100000) begin
-      @(negedge clk_core);
-      waited++;
-    end
-    if ((in_valid & streams) != 0) begin
-      fail("a stream never finished its transfer");
-    end
-  endtask
-
-  task automatic wait_offers_idle();
-    int waited;
-    waited = 0;
-    while (waited < 200000) begin
-      bit busy;
-      busy = 0;
-      for (int s = 0; s < 8; s++) begin
-        if (in_valid[s] || (offer_queue[s].size() > 0 && !stream_quiet[s])) begin
-          busy = 1;
-        end
-      end
-      if (!busy) begin
-        return;
-      end
-      @(negedge clk_core);
-      waited++;
-    end
-    fail("ingress never took the offered transfers");
-  endtask
-
-  // RESETS
   function automatic void clear_epoch();
     for (int s = 0; s < 8; s++) begin
       bench_singles[s] = 0;
       discarded[s] = 0;
       carried_seen[s] = 0;
+      stream_seen[s] = 0;
       gen_high[s] = 0;
+      accepted_high[s] = 0;
     end
     beats_out = 0;
-    late_seen_count = 0;
     released_floor = 0;
     release_queue_frame.delete();
     release_queue_cycle.delete();
     first_beat.delete();
     last_beat.delete();
-    frame_event_count.delete();
-    frames_out = 0;
     owed = 0;
     outstanding = 0;
     extra_credits = 0;
     credit_edge = -1;
   endfunction
 
-  // rst_n is driven at a clk_core falling edge, so the next rising edge samples it
-  task automatic core_reset(int length);
-    @(negedge clk_core);
-    rst_n = 0;
-    reset_active = 1;
-    hold_edge = cycle + 1;
-    hold_in_edge = phase_known ? next_div2(hold_edge) : hold_edge;
-    hold_out_edge = phase_known ? next_div4(hold_edge) : hold_edge;
-    ports_open = 0;
-    closing = 1;
-    out_credit = 0;
-    model.reset();
-    clear_epoch();
-    repeat (length) @(negedge clk_core);
-    rst_n = 1;
-    release_edge = cycle + 1;
-    phase_known = 1;
-    reset_active = 0;
-    resets_done++;
-  endtask
+  // SEQUENCES
+  // Sequence tasks live in a class so that the simulator compiles each once instead of inlining it at
+  // every call.
+  class bench_sequences;
 
-  task automatic wait_open();
-    int waited;
-    waited = 0;
-    while (!ports_open && waited < 20000) begin
-      @(negedge clk_core);
-      waited++;
-    end
-    if (!ports_open) begin
-      fail("the ports never opened after reset");
-    end
-  endtask
-
-  // ring_rst_n is asynchronous, so it is driven off both clock edges
-  task automatic ring_reset(int ring_cycles, real skew_ns);
-    @(negedge clk_ring);
-    #(skew_ns);
-    ring_rst_n = 0;
-    ring_reset_active = 1;
-    ring_reset_cycle = ring_cycle;
-    ring_tx.delete();
-    shadow_defaults();
-    repeat (ring_cycles) @(posedge clk_ring);
-    #(skew_ns + 1.3);
-    ring_rst_n = 1;
-    ring_release_cycle = ring_cycle;
-    ring_reset_active = 0;
-  endtask
-
-  // Lets the ring reset synchronizers release before the next access
-  task automatic ring_recover();
-    repeat (8) @(posedge clk_ring);
-  endtask
-
-  // SEQUENCE HELPERS
-  task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk_core);
-  endtask
-
-  // Waits for every offer to go in and the egress to stay quiet, then settles the model
-  task automatic drain();
-    int waited;
-    wait_offers_idle();
-    waited = 0;
-    while ((cycle - last_beat_cycle < QUIET_CYCLES || cycle - last_transfer_cycle < QUIET_CYCLES ||
-            owed > 0) && waited < 400000) begin
-      @(negedge clk_core);
-      waited++;
-    end
-    if (frame_open) begin
-      fail("a frame was left unfinished at the egress");
-    end
-    allowance_ceiling = model.allowance_high;
-    model.finish();
-    check_model();
-  endtask
-
-  // Idle markers that carry every enabled watermark past the given frame
-  function automatic void push_markers(longint frame);
-    for (int s = 0; s < 8; s++) begin
-      if (model.enable[s]) begin
-        push_idle(s, frame * frame_length);
-      end
-    end
-  endfunction
-
-  // First transfers after reset set the grid at grid_key, at least one key at grid_key + A
-  function automatic void start_grid(logic [31:0] key, bit with_singles);
-    int lowest;
-    longint allowance;
-    grid_key = key;
-    allowance = model.allowance_low;
-    lowest = $urandom_range(7);
-    while (!model.enable[lowest]) begin
-      lowest = (lowest + 1) % 8;
-    end
-    for (int s = 0; s < 8; s++) begin
-      longint position;
-      position = allowance + ((s == lowest) ? 0 : $urandom_range(200));
-      if (with_singles && $urandom_range(1) == 1) begin
-        push_single(s, position);
-      end else begin
-        push_idle(s, position);
-      end
-    end
-  endfunction
-
-  task automatic check_counters();
-    logic [7:0] addresses[$];
-    logic [31:0] values[$];
-    logic [31:0] status;
-    int polls;
-    int closed_low;
-    int closed_high;
-
-    ring_write(REG_SNAPSHOT, $urandom());
-    polls = 0;
-    status = 1;
-    while (status[0] && polls < 100) begin
-      ring_read(REG_STATUS, status);
-      polls++;
-    end
-    if (status[0]) begin
-      fail("STATUS bit 0 never cleared after a snapshot");
-    end
-    if (status[31:1] != 0) begin
-      fail($sformatf("STATUS reads %h", status));
-    end
-
-    for (int s = 0; s < 8; s++) addresses.push_back(REG_SINGLES + 8'(s));
-    for (int s = 0; s < 8; s++) addresses.push_back(REG_LATE + 8'(s));
-    for (int s = 0; s < 8; s++) addresses.push_back(REG_CARRIED + 8'(s));
-    for (int s = 0; s < 8; s++) addresses.push_back(REG_DROPPED + 8'(s));
-    addresses.push_back(REG_LATE_QUEUE_DROPS);
-    addresses.push_back(REG_FRAMES_CLOSED);
-    addresses.push_back(REG_BEATS_OUT);
-    ring_read_block(addresses, values);
-
-    for (int s = 0; s < 8; s++) begin
-      if (values[s] != bench_singles[s]) begin
-        fail($sformatf("SINGLES[%0d] reads %0d, the bench counted %0d", s, values[s], bench_singles[s]));
-      end
-      if (values[8 + s] != model.late_count[s]) begin
-        fail($sformatf("LATE[%0d] reads %0d, expected %0d", s, values[8 + s], model.late_count[s]));
-      end
-      if (values[16 + s] != model.carried_count[s] || carried_seen[s] != model.carried_count[s]) begin
-        fail($sformatf("CARRIED[%0d] reads %0d, expected %0d, seen %0d", s, values[16 + s], model.carried_count[s],
-                       carried_seen[s]));
-      end
-      if (values[24 + s] != model.dropped_count[s]) begin
-        fail($sformatf("DROPPED[%0d] reads %0d, expected %0d", s, values[24 + s], model.dropped_count[s]));
-      end
-    end
-    if (values[32] != model.late_unseen()) begin
-      fail($sformatf("LATE_QUEUE_DROPS reads %0d, but %0d late singles never left", values[32], model.late_unseen()));
-    end
-    closed_low = model.frames_closed_low();
-    closed_high = model.frames_closed_high();
-    if (int'(values[33]) < closed_low || int'(values[33]) > closed_high) begin
-      fail($sformatf("FRAMES_CLOSED reads %0d, expected %0d to %0d", values[33], closed_low, closed_high));
-    end
-    if (values[34] != beats_out) begin
-      fail($sformatf("BEATS_OUT reads %0d, the bench counted %0d", values[34], beats_out));
-    end
-    note($sformatf("counters agree: %0d beats, %0d frames closed, %0d late queue drops", beats_out, values[33],
-                   values[32]));
-  endtask
-
-  // RANDOM TRAFFIC
-  int traffic_late_percent;
-  int traffic_carry_percent;
-  int traffic_duplicate_percent;
-  int traffic_idle_percent;
-
-  // Pushes frames first to last for every enabled stream; idle streams send only markers
-  function automatic void push_traffic(longint first, longint last, logic [7:0] idle_streams);
-    longint pool[$];
-    for (longint frame = first; frame <= last; frame++) begin
-      pool.delete();
-      for (int s = 0; s < 8; s++) begin
-        int count;
-        longint offsets[$];
-        if (!model.enable[s]) begin
-          if ($urandom_range(3) == 0) begin
-            push_single(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-          end
-          continue;
-        end
-        if (idle_streams[s]) begin
-          push_idle(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-          continue;
-        end
-        count = $urandom_range(chunk_events);
-        if ($urandom_range(99) < traffic_carry_percent) begin
-          count = chunk_events + 1 + $urandom_range(2);
-        end
-        offsets.delete();
-        for (int i = 0; i < count; i++) begin
-          if (pool.size() > 0 && $urandom_range(99) < traffic_duplicate_percent) begin
-            offsets.push_back(pool[$urandom_range(pool.size() - 1)]);
-          end else begin
-            offsets.push_back(frame * frame_length + $urandom_range(int'(frame_length) - 1));
+    function automatic int queue_packet(logic [1:0] op, logic [5:0] hop, logic [7:0] address, logic [31:0] data,
+                                        int length);
+      int request;
+      logic [7:0] bytes[6];
+      request = next_request++;
+      bytes[0] = {op, hop};
+      bytes[1] = address;
+      bytes[2] = data[7:0];
+      bytes[3] = data[15:8];
+      bytes[4] = data[23:16];
+      bytes[5] = data[31:24];
+      for (int i = 0; i < length; i++) begin
+        ring_byte_t item;
+        item.valid = 1;
+        item.data = bytes[i];
+        item.request = (length == 6) ? request : -1;
+        item.position = i;
+        item.expect_value = bytes[i];
+        item.expect_mask = 8'hFF;
+        if (i == 0) begin
+          if (op == OP_WRITE || op == OP_READ) begin
+            item.expect_value = (hop == 0) ? {OP_DONE, 6'd0} : {op, hop - 6'd1};
           end
         end
-        offsets.sort();
-        foreach (offsets[i]) begin
-          pool.push_back(offsets[i]);
-          if ($urandom_range(99) < traffic_late_percent) begin
-            push_late(s);
-          end
-          if ($urandom_range(99) < traffic_idle_percent) begin
-            push_idle(s, offsets[i]);
-          end else begin
-            push_single(s, offsets[i]);
-          end
+        if (i >= 2 && op == OP_READ && hop == 0) begin
+          item.expect_mask = 8'h00;
         end
+        ring_tx.push_back(item);
       end
-    end
-  endfunction
+      return request;
+    endfunction
 
-  // A key whose frame ends at or before the watermark that the stream will have by then
-  function automatic void push_late(int stream);
-    longint watermark;
-    longint frame;
-    watermark = gen_high[stream] - allowance_ceiling;
-    if (model.watermark_low[stream] > watermark) begin
-      watermark = model.watermark_low[stream];
-    end
-    frame = floor_div(watermark, frame_length) - 1 - $urandom_range(2);
-    if (frame >= 0) begin
-      offer_queue[stream].push_back(make_single(stream, key_at(frame, $urandom_range(int'(frame_length) - 1))));
-    end
-  endfunction
-
-  function automatic void set_rates(int low, int high);
-    for (int s = 0; s < 8; s++) begin
-      offer_rate[s] = $urandom_range(high, low);
-    end
-  endfunction
-
-  // TESTS
-  task automatic bring_up();
-    logic [31:0] id;
-    hold_edge = 1;
-    hold_in_edge = 12;
-    hold_out_edge = 12;
-    repeat (6) @(posedge clk_ring);
-    #(1.7);
-    ring_rst_n = 1;
-    ring_reset_active = 0;
-    ring_release_cycle = ring_cycle;
-    repeat (8) @(posedge clk_ring);
-    while (cycle < 40) begin
-      @(negedge clk_core);
-    end
-    rst_n = 1;
-    release_edge = cycle + 1;
-    phase_known = 1;
-    reset_active = 0;
-    resets_done++;
-
-    ring_read(REG_ID, id);
-    if (id[31:8] !== ID_MARK) begin
-      fail($sformatf("ID reads %h", id));
-    end
-    if (id[7:0] < 4 || id[7:0] > 8) begin
-      fail($sformatf("ID gives CHUNK_EVENTS %0d, outside 4 to 8", id[7:0]));
-    end
-    chunk_events = int'(id[7:0]);
-    frame_length = 512 * chunk_events;
-    model = new(chunk_events);
-    note($sformatf("CHUNK_EVENTS %0d, frame length %0d ticks", chunk_events, frame_length));
-    wait_open();
-  endtask
-
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ordering": test_ordering();
-      "window": test_window();
-      "late": test_late();
-      "credits": test_credits();
-      "wrap": test_wrap();
-      "enable": test_enable();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "ring": test_ring();
-      default: fail({"unknown test ", test_name});
-    endcase
-  endtask
-
-  // WORKLOAD
-  // Every stream fills its chunk in every frame, offered as fast as ingress takes them
-  task automatic test_workload();
-    longint first;
-    longint last;
-    longint events;
-    longint figure;
-
-    credit_mode = 0;
-    set_rates(100, 100);
-    grid_key = $urandom();
-    for (longint frame = 0; frame < 40; frame++) begin
-      for (int s = 0; s < 8; s++) begin
-        longint offsets[$];
-        offsets.delete();
-        for (int i = 0; i < chunk_events; i++) begin
-          if (i > 0 && $urandom_range(9) == 0) begin
-            offsets.push_back(offsets[i - 1]);
-          end else begin
-            offsets.push_back(frame * frame_length + $urandom_range(int'(frame_length) - 1));
-          end
-        end
-        offsets.sort();
-        if (frame == 0 && s == 0) begin
-          offsets[0] = 0;
-        end
-        foreach (offsets[i]) begin
-          push_single(s, offsets[i]);
-        end
+    function automatic void queue_gap(int cycles);
+      for (int i = 0; i < cycles; i++) begin
+        ring_byte_t item;
+        item.valid = 0;
+        item.data = 0;
+        item.request = -1;
+        item.position = 0;
+        item.expect_value = 0;
+        item.expect_mask = 0;
+        ring_tx.push_back(item);
       end
-    end
-    push_markers(41);
-    drain();
+    endfunction
 
-    for (int s = 0; s < 8; s++) begin
-      if (model.late_count[s] != 0 || model.carried_count[s] != 0 || model.dropped_count[s] != 0) begin
-        fail($sformatf("stream %0d has late, carried or dropped singles in the workload", s));
-      end
-    end
-    if (!first_beat.exists(4) || !last_beat.exists(35)) begin
-      fail("frames 4 to 35 did not all leave");
-    end
-    first = first_beat[4];
-    last = last_beat[35];
-    events = 0;
-    foreach (beat_log_cycle[i]) begin
-      if (beat_log_cycle[i] >= first && beat_log_cycle[i] <= last) begin
-        events += beat_log_events[i];
-      end
-    end
-    figure = (events * 1000) / (last - first + 4);
-    note($sformatf("%0d events from cycle %0d to %0d", events, first, last));
-    check_counters();
-    $display("FIGURE egress_events_per_kcycle %0d", figure);
-  endtask
-
-  // LATENCY
-  // Frames are closed one at a time, with the tree idle and credits free
-  task automatic test_latency();
-    longint frame;
-    longint worst;
-    longint worst_frame;
-
-    credit_mode = 0;
-    set_rates(100, 100);
-    start_grid($urandom(), 0);
-    worst = 0;
-    worst_frame = 0;
-    frame = 1;
-    for (int round = 0; round < 40; round++) begin
-      int closer;
+    task automatic wait_request(int request, output bit done);
       int waited;
-      longint latency;
-      closer = $urandom_range(7);
-      for (int s = 0; s < 8; s++) begin
-        int count;
-        longint offsets[$];
-        count = (round % 4 == 0) ? chunk_events : $urandom_range(chunk_events);
-        if (round % 5 == 1) begin
-          count = (s == closer) ? 1 : 0;
-        end
-        offsets.delete();
-        for (int i = 0; i < count; i++) begin
-          offsets.push_back(frame * frame_length + $urandom_range(int'(frame_length) - 2));
-        end
-        offsets.sort();
-        foreach (offsets[i]) begin
-          push_single(s, offsets[i]);
-        end
-        if (s != closer) begin
-          push_idle(s, (frame + 1) * frame_length);
-        end
-      end
-      wait_offers_idle();
-      wait_cycles(80 + $urandom_range(7));
-      if (frame_open) begin
-        fail("the previous frame is still leaving");
-      end
-      push_idle(closer, (frame + 1) * frame_length + $urandom_range(int'(frame_length) / 2));
       waited = 0;
-      while (!last_beat.exists(frame) && waited < 2000) begin
+      while (!ring_done.exists(request) && waited < 200) begin
+        @(negedge clk_ring);
+        waited++;
+      end
+      done = ring_done.exists(request);
+    endtask
+
+    function automatic logic [31:0] result_data(int request);
+      return ring_result[request][47:16];
+    endfunction
+
+    task automatic ring_access(logic [1:0] op, logic [5:0] hop, logic [7:0] address, logic [31:0] data,
+                               output logic [31:0] result);
+      int request;
+      bit done;
+      request = queue_packet(op, hop, address, data, 6);
+      wait_request(request, done);
+      if (!done) begin
+        fail($sformatf("ring request to address %h never came back", address));
+      end
+      result = result_data(request);
+    endtask
+
+    function automatic void shadow_write(logic [7:0] address, logic [31:0] data);
+      case (address)
+        REG_ENABLE: reg_enable = data[7:0];
+        REG_ALLOWANCE: reg_allowance = 16'(model.stored_allowance(longint'(data[15:0])));
+        REG_CREDITS: reg_credits = (data[3:0] == 0) ? 4'd1 : data[3:0];
+        default: ;
+      endcase
+    endfunction
+
+
+    function automatic bit shadow_known(logic [7:0] address, output logic [31:0] value);
+      value = 0;
+      case (address)
+        REG_ID: value = {ID_MARK, 8'(chunk_events)};
+        REG_ENABLE: value = {24'h0, reg_enable};
+        REG_ALLOWANCE: value = {16'h0, reg_allowance};
+        REG_CREDITS: value = {28'h0, reg_credits};
+        REG_SNAPSHOT: value = 0;
+        REG_STATUS: return 0;
+        default: begin
+          if (address >= 8'h10 && address <= 8'h32) begin
+            return 0;
+          end
+        end
+      endcase
+      return 1;
+    endfunction
+
+    task automatic ring_write(logic [7:0] address, logic [31:0] data);
+      logic [31:0] result;
+      ring_access(OP_WRITE, 0, address, data, result);
+      shadow_write(address, data);
+    endtask
+
+    task automatic ring_read(logic [7:0] address, output logic [31:0] value);
+      ring_access(OP_READ, 0, address, 32'hA5A5_5A5A, value);
+    endtask
+
+    task automatic ring_expect(logic [7:0] address);
+      logic [31:0] value;
+      logic [31:0] expected;
+      ring_read(address, value);
+      if (shadow_known(address, expected) && value !== expected) begin
+        fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+      end
+    endtask
+
+    task automatic ring_read_block(logic [7:0] addresses[$], output logic [31:0] values[$]);
+      int requests[$];
+      bit done;
+      values.delete();
+      foreach (addresses[i]) begin
+        requests.push_back(queue_packet(OP_READ, 0, addresses[i], 32'h0, 6));
+      end
+      foreach (requests[i]) begin
+        wait_request(requests[i], done);
+        if (!done) begin
+          fail($sformatf("ring read of %h never came back", addresses[i]));
+        end
+        values.push_back(result_data(requests[i]));
+      end
+    endtask
+
+    // CONFIGURATION SEEN BY THE DATA PATH
+    task automatic settle();
+      #(SETTLE_NS);
+    endtask
+
+    task automatic set_allowance(longint value);
+      longint stored;
+      stored = model.stored_allowance(value);
+      model.change_allowance(stored);
+      if (stored > allowance_ceiling) begin
+        allowance_ceiling = stored;
+      end
+      ring_write(REG_ALLOWANCE, value[31:0]);
+      settle();
+      model.set_allowance(stored);
+    endtask
+
+    // The streams whose bit changes must be quiet until this returns
+    task automatic set_enable(logic [7:0] mask);
+      logic [7:0] previous;
+      longint floor_low;
+      longint floor_high;
+      previous = model.enable;
+      for (int s = 0; s < 8; s++) begin
+        if (!previous[s] && mask[s]) begin
+          offer_queue[s].delete();
+        end
+        if (previous[s] != mask[s]) begin
+          stream_quiet[s] = 1;
+        end
+      end
+      wait_quiet(previous ^ mask);
+      for (int s = 0; s < 8; s++) begin
+        if (previous[s] && !mask[s]) begin
+          wait_frames_sent(model.frame_of(accepted_high[s]) - 12);
+        end
+      end
+      wait_cycles(100);
+      for (int s = 0; s < 8; s++) begin
+        if (previous[s] && !mask[s]) begin
+          model.disable_stream(s);
+        end
+      end
+      ring_write(REG_ENABLE, {24'h0, mask});
+      settle();
+      floor_low = (model.last_frame_sent + 1) * frame_length;
+      floor_high = model.frame_of(model.floor_high()) * frame_length;
+      if (floor_high < floor_low) begin
+        floor_high = floor_low;
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (!previous[s] && mask[s]) begin
+          model.enable_stream(s, floor_low, floor_high);
+        end
+        stream_quiet[s] = 0;
+      end
+    endtask
+
+    // Disabling a stream discards what its lane still holds, so nothing of it may be waiting for the window
+    task automatic wait_frames_sent(longint frame);
+      int waited;
+      waited = 0;
+      while (model.last_frame_sent < frame && waited < 100000) begin
         @(negedge clk_core);
         waited++;
       end
-      if (!last_beat.exists(frame)) begin
+      if (model.last_frame_sent < frame) begin
         fail($sformatf("frame %0d never left", frame));
       end
-      if (!model.close_cycle.exists(frame)) begin
-        fail($sformatf("no closing transfer recorded for frame %0d", frame));
+    endtask
+
+    task automatic wait_quiet(logic [7:0] streams);
+      int waited;
+      waited = 0;
+      while ((in_valid & streams) != 0 && waited < 100000) begin
+        @(negedge clk_core);
+        waited++;
       end
-      latency = first_beat[frame] - model.close_cycle[frame];
-      if (latency > worst) begin
-        worst = latency;
-        worst_frame = frame;
+      if ((in_valid & streams) != 0) begin
+        fail("a stream never finished its transfer");
       end
-      frame++;
-    end
-    push_markers(frame + 2);
-    drain();
-    check_counters();
-    note($sformatf("largest close to beat latency %0d cycles, frame %0d", worst, worst_frame));
-    $display("FIGURE close_to_beat_cycles %0d", worst);
-  endtask
+    endtask
 
-  // ORDERING
-  // Random and equal keys, carries, late singles, an idle and a disabled stream, credits that come and go
-  task automatic test_ordering();
-    int disabled_stream;
-    int idle_stream;
-    longint allowance;
-    bit stop;
-
-    disabled_stream = $urandom_range(7);
-    idle_stream = (disabled_stream + 1 + $urandom_range(6)) % 8;
-    case ($urandom_range(2))
-      0: allowance = 0;
-      1: allowance = $urandom_range(int'(frame_length) * 2);
-      default: allowance = 3 * frame_length + $urandom_range(100);
-    endcase
-    set_allowance(allowance);
-    set_enable(8'hFF & ~(8'd1 << disabled_stream));
-    note($sformatf("allowance %0d, stream %0d disabled, stream %0d idle", allowance, disabled_stream, idle_stream));
-
-    traffic_late_percent = 3;
-    traffic_carry_percent = 10;
-    traffic_duplicate_percent = 15;
-    traffic_idle_percent = 4;
-    set_rates(30, 100);
-    start_grid($urandom(), 1);
-    push_traffic(0, 59, 8'd1 << idle_stream);
-    push_markers(62 + allowance / frame_length + 1);
-
-    stop = 0;
-    fork
-      begin
-        while (!stop) begin
-          credit_mode = $urandom_range(2);
-          wait_cycles(500 + $urandom_range(1500));
+    task automatic wait_offers_idle();
+      int waited;
+      waited = 0;
+      while (waited < 200000) begin
+        bit busy;
+        busy = 0;
+        for (int s = 0; s < 8; s++) begin
+          if (in_valid[s] || (offer_queue[s].size() > 0 && !stream_quiet[s])) begin
+            busy = 1;
+          end
         end
-      end
-      begin
-        wait_offers_idle();
-        stop = 1;
-        credit_mode = 0;
-      end
-    join
-    drain();
-    check_counters();
-  endtask
-
-  // WINDOW
-  task automatic test_window();
-    int extra_dropped[$];
-    int extra_carried[$];
-    int waited;
-    int low_cycles;
-    longint allowance_limit;
-    logic [31:0] value;
-
-    // The window's end, with R held at frame 0 because stream 7 stays behind it
-    credit_mode = 0;
-    set_rates(100, 100);
-    start_grid($urandom(), 0);
-    for (int s = 3; s < 7; s++) begin
-      for (longint frame = 0; frame < 16; frame++) begin
-        for (int i = 0; i < chunk_events; i++) begin
-          push_single(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+        if (!busy) begin
+          return;
         end
+        @(negedge clk_core);
+        waited++;
       end
-    end
-    for (int i = 0; i < chunk_events; i++) begin
-      push_single(0, 15 * frame_length + 100 + i);
-      push_single(1, 14 * frame_length + 100 + i);
-    end
-    for (int i = 0; i < 3; i++) begin
-      extra_dropped.push_back(next_id);
-      push_single(0, 15 * frame_length + 200 + i);
-    end
-    for (int i = 0; i < 2; i++) begin
-      extra_carried.push_back(next_id);
-      push_single(1, 14 * frame_length + 200 + i);
-    end
-    push_single(2, 16 * frame_length + 5);
-    push_single(2, 16 * frame_length + 6);
-    push_single(2, 16 * frame_length + 7);
+      fail("ingress never took the offered transfers");
+    endtask
 
-    waited = 0;
-    low_cycles = 0;
-    while (waited < 3000) begin
+    // RESETS
+
+    // rst_n is driven at a clk_core falling edge, so the next rising edge samples it
+    task automatic core_reset(int length);
       @(negedge clk_core);
-      waited++;
-      if (!in_ready[2] && offer_queue[2].size() > 0) begin
-        low_cycles++;
-      end
-      if (out_valid) begin
-        fail("a frame left while frame 0 could not close");
-      end
-    end
-    if (low_cycles < 1000) begin
-      fail("stream 2 was not held at the window's end");
-    end
-    push_idle(7, 17 * frame_length);
-    push_markers(19);
-    drain();
-    foreach (extra_dropped[i]) begin
-      if (model.singles[extra_dropped[i]].fate != FATE_DROPPED) begin
-        fail("a carry out of the window was not dropped");
-      end
-    end
-    foreach (extra_carried[i]) begin
-      if (model.singles[extra_carried[i]].fate != FATE_CARRIED) begin
-        fail("a carry into frame R + 15 was not carried");
-      end
-    end
-    check_counters();
+      rst_n = 0;
+      reset_active = 1;
+      hold_edge = cycle + 1;
+      hold_in_edge = phase_known ? next_div2(hold_edge) : hold_edge;
+      hold_out_edge = phase_known ? next_div4(hold_edge) : hold_edge;
+      ports_open = 0;
+      closing = 1;
+      out_credit = 0;
+      model.reset();
+      clear_epoch();
+      repeat (length) @(negedge clk_core);
+      rst_n = 1;
+      release_edge = cycle + 1;
+      phase_known = 1;
+      reset_active = 0;
+    endtask
 
-    // Frames closed faster than they are read: the egress is stopped while full frames arrive
-    core_reset(16);
-    wait_open();
-    credit_mode = 1;
-    start_grid($urandom(), 0);
-    for (longint frame = 0; frame < 30; frame++) begin
+    task automatic wait_open();
+      int waited;
+      waited = 0;
+      while (!ports_open && waited < 20000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!ports_open) begin
+        fail("the ports never opened after reset");
+      end
+    endtask
+
+    // ring_rst_n is asynchronous, so it is driven off both clock edges
+    task automatic ring_reset(int ring_cycles, real skew_ns);
+      @(negedge clk_ring);
+      #(skew_ns);
+      ring_rst_n = 0;
+      ring_reset_active = 1;
+      ring_reset_cycle = ring_cycle;
+      ring_tx.delete();
+      shadow_defaults();
+      repeat (ring_cycles) @(posedge clk_ring);
+      #(skew_ns + 1.3);
+      ring_rst_n = 1;
+      ring_release_cycle = ring_cycle;
+      ring_reset_active = 0;
+    endtask
+
+    // Lets the ring reset synchronizers release before the next access
+    task automatic ring_recover();
+      repeat (8) @(posedge clk_ring);
+    endtask
+
+    // SEQUENCE STEPS
+    task automatic wait_cycles(int count);
+      repeat (count) @(negedge clk_core);
+    endtask
+
+    // Waits for every offer to go in and the egress to stay quiet, then settles the model
+    task automatic drain();
+      int waited;
+      wait_offers_idle();
+      waited = 0;
+      while ((cycle - last_beat_cycle < QUIET_CYCLES || cycle - last_transfer_cycle < QUIET_CYCLES ||
+              owed > 0) && waited < 400000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (frame_open) begin
+        fail("a frame was left unfinished at the egress");
+      end
+      allowance_ceiling = model.allowance_high;
+      model.finish();
+      check_model();
+    endtask
+
+    // Idle markers that carry every enabled watermark to the start of the given frame
+    function automatic void push_markers(longint frame);
       for (int s = 0; s < 8; s++) begin
-        for (int i = 0; i < chunk_events; i++) begin
-          push_single(s, frame * frame_length + 1 + $urandom_range(int'(frame_length) - 2));
+        if (model.enable[s]) begin
+          push_idle(s, frame * frame_length + allowance_ceiling);
         end
       end
-    end
-    push_markers(31);
-    wait_cycles(4000);
-    if (outstanding != credit_limit) begin
-      fail($sformatf("%0d beats outstanding with the credits held, expected %0d", outstanding, credit_limit));
-    end
-    if (in_ready == 8'hFF) begin
-      fail("ingress kept taking transfers with 16 frames unread");
-    end
-    credit_mode = 0;
-    drain();
-    check_counters();
+    endfunction
 
-    // Largest allowance, written above its limit, with sparse streams
-    core_reset(16);
-    wait_open();
-    allowance_limit = 15 * frame_length - 1;
-    set_allowance(64'hFFFF);
-    ring_read(REG_ALLOWANCE, value);
-    if (longint'(value) != allowance_limit) begin
-      fail($sformatf("ALLOWANCE reads %h after writing FFFF, expected %h", value, allowance_limit));
-    end
-    set_rates(10, 40);
-    start_grid($urandom(), 1);
-    for (int s = 0; s < 8; s++) begin
-      longint position;
-      position = allowance_limit + 200;
-      for (int i = 0; i < 25; i++) begin
-        position += $urandom_range(int'(frame_length) * 20);
-        if ($urandom_range(3) == 0) begin
-          push_idle(s, position);
-        end else begin
+    // First transfers after reset set the grid at grid_key, at least one key at grid_key + A
+    function automatic void start_grid(logic [31:0] key, bit with_singles);
+      int lowest;
+      longint allowance;
+      grid_key = key;
+      allowance = model.allowance_low;
+      lowest = $urandom_range(7);
+      while (!model.enable[lowest]) begin
+        lowest = (lowest + 1) % 8;
+      end
+      for (int s = 0; s < 8; s++) begin
+        longint position;
+        position = allowance + ((s == lowest) ? 0 : $urandom_range(200));
+        if (with_singles && $urandom_range(1) == 1) begin
           push_single(s, position);
+        end else begin
+          push_idle(s, position);
         end
       end
-    end
-    begin
+    endfunction
+
+    task automatic check_counters();
+      logic [7:0] addresses[$];
+      logic [31:0] values[$];
+      logic [31:0] status;
+      int polls;
+      int closed_low;
+      int closed_high;
+
+      ring_write(REG_SNAPSHOT, $urandom());
+      polls = 0;
+      status = 1;
+      while (status[0] && polls < 100) begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end
+      if (status[0]) begin
+        fail("STATUS bit 0 never cleared after a snapshot");
+      end
+      if (status[31:1] != 0) begin
+        fail($sformatf("STATUS reads %h", status));
+      end
+
+      for (int s = 0; s < 8; s++) addresses.push_back(REG_SINGLES + 8'(s));
+      for (int s = 0; s < 8; s++) addresses.push_back(REG_LATE + 8'(s));
+      for (int s = 0; s < 8; s++) addresses.push_back(REG_CARRIED + 8'(s));
+      for (int s = 0; s < 8; s++) addresses.push_back(REG_DROPPED + 8'(s));
+      addresses.push_back(REG_LATE_QUEUE_DROPS);
+      addresses.push_back(REG_FRAMES_CLOSED);
+      addresses.push_back(REG_BEATS_OUT);
+      ring_read_block(addresses, values);
+
+      for (int s = 0; s < 8; s++) begin
+        if (values[s] != bench_singles[s]) begin
+          fail($sformatf("SINGLES[%0d] reads %0d, the bench counted %0d", s, values[s], bench_singles[s]));
+        end
+        if (values[8 + s] != model.late_count[s]) begin
+          fail($sformatf("LATE[%0d] reads %0d, expected %0d", s, values[8 + s], model.late_count[s]));
+        end
+        if (values[16 + s] != model.carried_count[s] || carried_seen[s] != model.carried_count[s]) begin
+          fail($sformatf("CARRIED[%0d] reads %0d, expected %0d, seen %0d", s, values[16 + s], model.carried_count[s],
+                         carried_seen[s]));
+        end
+        if (values[24 + s] != model.dropped_count[s]) begin
+          fail($sformatf("DROPPED[%0d] reads %0d, expected %0d", s, values[24 + s], model.dropped_count[s]));
+        end
+      end
+      if (values[32] != model.late_unseen()) begin
+        fail($sformatf("LATE_QUEUE_DROPS reads %0d, but %0d late singles never left", values[32], model.late_unseen()));
+      end
+      closed_low = model.frames_closed_low();
+      closed_high = model.frames_closed_high();
+      if (int'(values[33]) < closed_low || int'(values[33]) > closed_high) begin
+        fail($sformatf("FRAMES_CLOSED reads %0d, expected %0d to %0d", values[33], closed_low, closed_high));
+      end
+      if (values[34] != beats_out) begin
+        fail($sformatf("BEATS_OUT reads %0d, the bench counted %0d", values[34], beats_out));
+      end
+      begin
+        int late;
+        int carried;
+        int dropped;
+        late = 0;
+        carried = 0;
+        dropped = 0;
+        for (int s = 0; s < 8; s++) begin
+          late += values[8 + s];
+          carried += values[16 + s];
+          dropped += values[24 + s];
+        end
+        note($sformatf("counters agree: %0d beats, %0d frames closed, %0d late, %0d carried, %0d dropped, %0d late queue drops",
+                       beats_out, values[33], late, carried, dropped, values[32]));
+      end
+    endtask
+
+    // RANDOM TRAFFIC
+    int traffic_late_percent = 0;
+    int traffic_carry_percent = 0;
+    int traffic_duplicate_percent = 0;
+    int traffic_idle_percent = 0;
+
+    // Pushes frames first to last for every enabled stream; idle streams send only markers
+    function automatic void push_traffic(longint first, longint last, logic [7:0] idle_streams);
+      longint pool[$];
+      for (longint frame = first; frame <= last; frame++) begin
+        pool.delete();
+        for (int s = 0; s < 8; s++) begin
+          int count;
+          longint offsets[$];
+          if (!model.enable[s]) begin
+            if ($urandom_range(3) == 0) begin
+              push_single(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+            end
+            continue;
+          end
+          if (idle_streams[s]) begin
+            push_idle(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+            continue;
+          end
+          count = $urandom_range(chunk_events);
+          if ($urandom_range(99) < traffic_carry_percent) begin
+            count = chunk_events + 1 + $urandom_range(2);
+          end
+          offsets.delete();
+          for (int i = 0; i < count; i++) begin
+            if (pool.size() > 0 && $urandom_range(99) < traffic_duplicate_percent) begin
+              offsets.push_back(pool[$urandom_range(pool.size() - 1)]);
+            end else begin
+              offsets.push_back(frame * frame_length + $urandom_range(int'(frame_length) - 1));
+            end
+          end
+          offsets.sort();
+          foreach (offsets[i]) begin
+            pool.push_back(offsets[i]);
+            if ($urandom_range(99) < traffic_late_percent) begin
+              push_late(s);
+            end
+            if ($urandom_range(99) < traffic_idle_percent) begin
+              push_idle(s, offsets[i]);
+            end else begin
+              push_single(s, offsets[i]);
+            end
+          end
+        end
+      end
+    endfunction
+
+    // A key whose frame ends at or before the watermark that the stream will have by then
+    function automatic void push_late(int stream);
+      longint watermark;
+      longint frame;
+      watermark = gen_high[stream] - allowance_ceiling;
+      if (model.watermark_low[stream] > watermark) begin
+        watermark = model.watermark_low[stream];
+      end
+      frame = floor_div(watermark, frame_length) - 1 - $urandom_range(2);
+      if (frame >= 0) begin
+        offer_queue[stream].push_back(make_single(stream, key_at(frame, $urandom_range(int'(frame_length) - 1))));
+      end
+    endfunction
+
+    // First frame after everything pushed so far
+    function automatic longint next_frame();
       longint highest;
       highest = 0;
       for (int s = 0; s < 8; s++) begin
@@ -1622,637 +1336,1147 @@ module helston_smt_tb;
           highest = gen_high[s];
         end
       end
-      push_markers(highest / frame_length + 17);
-    end
-    drain();
-    check_counters();
-  endtask
+      return highest / frame_length + 2;
+    endfunction
 
-  // LATE SINGLES
-  task automatic test_late();
-    longint frame;
-    int lq_ids[$];
-    int beats_before;
-    int waited;
-
-    credit_mode = 0;
-    set_rates(100, 100);
-    start_grid($urandom(), 0);
-
-    // Late singles in every cycle around a close: stream 2 closes, stream 1 is already past the frame
-    frame = 1;
-    for (int round = 0; round < 24; round++) begin
-      int on_time;
-      int pad;
-      on_time = 1 + $urandom_range(chunk_events - 1);
-      pad = $urandom_range(10);
-      for (int s = 3; s < 8; s++) begin
-        push_single(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-        push_idle(s, (frame + 1) * frame_length);
-      end
-      push_single(0, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-      push_idle(0, (frame + 1) * frame_length);
-      push_idle(1, (frame + 1) * frame_length);
-      for (int i = 0; i < pad; i++) begin
-        push_idle(1, (frame + 1) * frame_length);
-      end
-      for (int i = 0; i < 14; i++) begin
-        push_single(1, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-      end
-      for (int i = 0; i < on_time; i++) begin
-        push_single(2, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-      end
-      push_idle(2, (frame + 1) * frame_length);
-      for (int i = 0; i < 4; i++) begin
-        push_single(2, frame * frame_length + $urandom_range(int'(frame_length) - 1));
-      end
-      wait_offers_idle();
-      wait_cycles($urandom_range(40));
-      frame++;
-    end
-    push_markers(frame + 1);
-    drain();
-    check_counters();
-
-    // A full late queue: the egress is held at zero credits, then stream 3 sends 74 late singles
-    credit_mode = 1;
-    for (int s = 0; s < 8; s++) begin
-      for (int i = 0; i < chunk_events; i++) begin
-        push_single(s, (frame + 1) * frame_length + 1 + $urandom_range(int'(frame_length) - 2));
-      end
-    end
-    push_markers(frame + 3);
-    waited = 0;
-    while ((outstanding != credit_limit || cycle - last_beat_cycle < 100) && waited < 5000) begin
-      @(negedge clk_core);
-      waited++;
-    end
-    if (outstanding != credit_limit) begin
-      fail("the egress did not spend its credits");
-    end
-    beats_before = beats_out;
-    for (int i = 0; i < 74; i++) begin
-      lq_ids.push_back(next_id);
-      offer_queue[3].push_back(make_single(3, key_at(frame - 2, i)));
-    end
-    wait_offers_idle();
-    wait_cycles(200);
-    if (beats_out != beats_before) begin
-      fail("a beat left with no credit");
-    end
-    credit_mode = 0;
-    push_markers(frame + 5);
-    drain();
-    foreach (lq_ids[i]) begin
-      if (model.singles[lq_ids[i]].fate != FATE_LATE) begin
-        fail("a single for a frame behind the watermark was not late");
-      end
-      // 64 in the queue and four in the egress stager, which reads ahead while the egress is held
-      if (model.singles[lq_ids[i]].seen != (i < 68)) begin
-        fail($sformatf("late single %0d of 74 into a stopped late queue: seen %b", i, model.singles[lq_ids[i]].seen));
-      end
-    end
-    check_counters();
-  endtask
-
-  // Waits until the egress has spent what it may and gone quiet, then checks the count
-  task automatic expect_outstanding(int expected);
-    int waited;
-    waited = 0;
-    while ((outstanding != expected || cycle - last_beat_cycle < 120) && waited < 6000) begin
-      @(negedge clk_core);
-      waited++;
-    end
-    if (outstanding != expected) begin
-      fail($sformatf("%0d beats outstanding with the credits held, expected %0d", outstanding, expected));
-    end
-  endtask
-
-  function automatic void push_full_frames(longint first, int count);
-    for (longint frame = first; frame < first + count; frame++) begin
+    function automatic void set_rates(int low, int high);
       for (int s = 0; s < 8; s++) begin
-        if (model.enable[s]) begin
+        offer_rate[s] = $urandom_range(high, low);
+      end
+    endfunction
+
+    // TESTS
+    task automatic bring_up();
+      logic [31:0] id;
+      hold_edge = 1;
+      hold_in_edge = 12;
+      hold_out_edge = 12;
+      repeat (6) @(posedge clk_ring);
+      #(1.7);
+      ring_rst_n = 1;
+      ring_reset_active = 0;
+      ring_release_cycle = ring_cycle;
+      repeat (8) @(posedge clk_ring);
+      while (cycle < 40) begin
+        @(negedge clk_core);
+      end
+      rst_n = 1;
+      release_edge = cycle + 1;
+      phase_known = 1;
+      reset_active = 0;
+
+      ring_read(REG_ID, id);
+      if (id[31:8] !== ID_MARK) begin
+        fail($sformatf("ID reads %h", id));
+      end
+      if (id[7:0] < 4 || id[7:0] > 8) begin
+        fail($sformatf("ID gives CHUNK_EVENTS %0d, outside 4 to 8", id[7:0]));
+      end
+      chunk_events = int'(id[7:0]);
+      frame_length = 512 * chunk_events;
+      model = new(chunk_events);
+      note($sformatf("CHUNK_EVENTS %0d, frame length %0d ticks", chunk_events, frame_length));
+      wait_open();
+    endtask
+
+    task automatic run_test();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "ordering": test_ordering();
+        "window": test_window();
+        "late": test_late();
+        "credits": test_credits();
+        "wrap": test_wrap();
+        "enable": test_enable();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "ring": test_ring();
+        default: fail({"unknown test ", test_name});
+      endcase
+    endtask
+
+    // WORKLOAD
+    // Every stream fills its chunk in every frame, offered as fast as ingress takes them
+    task automatic test_workload();
+      longint first;
+      longint last;
+      longint events;
+      longint figure;
+
+      credit_mode = 0;
+      set_rates(100, 100);
+      grid_key = $urandom();
+      for (longint frame = 0; frame < 40; frame++) begin
+        for (int s = 0; s < 8; s++) begin
+          longint offsets[$];
+          offsets.delete();
+          for (int i = 0; i < chunk_events; i++) begin
+            if (i > 0 && $urandom_range(9) == 0) begin
+              offsets.push_back(offsets[i - 1]);
+            end else begin
+              offsets.push_back(frame * frame_length + $urandom_range(int'(frame_length) - 1));
+            end
+          end
+          offsets.sort();
+          if (frame == 0 && s == 0) begin
+            offsets[0] = 0;
+          end
+          foreach (offsets[i]) begin
+            push_single(s, offsets[i]);
+          end
+        end
+      end
+      push_markers(41);
+      drain();
+
+      for (int s = 0; s < 8; s++) begin
+        if (model.late_count[s] != 0 || model.carried_count[s] != 0 || model.dropped_count[s] != 0) begin
+          fail($sformatf("stream %0d has late, carried or dropped singles in the workload", s));
+        end
+      end
+      if (!first_beat.exists(4) || !last_beat.exists(35)) begin
+        fail("frames 4 to 35 did not all leave");
+      end
+      first = first_beat[4];
+      last = last_beat[35];
+      events = 0;
+      foreach (beat_log_cycle[i]) begin
+        if (beat_log_cycle[i] >= first && beat_log_cycle[i] <= last) begin
+          events += beat_log_events[i];
+        end
+      end
+      figure = (events * 1000) / (last - first + 4);
+      note($sformatf("%0d events from cycle %0d to %0d", events, first, last));
+      check_counters();
+      $display("FIGURE egress_events_per_kcycle %0d", figure);
+    endtask
+
+    // LATENCY
+    // Frames are closed one at a time, with the tree idle and credits free
+    task automatic test_latency();
+      longint frame;
+      longint worst;
+      longint worst_frame;
+
+      credit_mode = 0;
+      set_rates(100, 100);
+      start_grid($urandom(), 0);
+      worst = 0;
+      worst_frame = 0;
+      frame = 1;
+      for (int round = 0; round < 40; round++) begin
+        int closer;
+        int waited;
+        int beats_before_empty;
+        longint latency;
+        beats_before_empty = beats_out;
+        closer = $urandom_range(7);
+
+        // A frame with no event closes and sends nothing
+        if (round % 7 == 3) begin
+          push_markers(frame + 1);
+          wait_offers_idle();
+          wait_cycles(200);
+          if (beats_out != beats_before_empty) begin
+            fail($sformatf("frame %0d had no event but a beat left", frame));
+          end
+          frame++;
+        end
+
+        for (int s = 0; s < 8; s++) begin
+          int count;
+          longint offsets[$];
+          count = (round % 4 == 0) ? chunk_events : $urandom_range(chunk_events);
+          if (round % 5 == 1) begin
+            count = (s == closer) ? 1 : 0;
+          end
+          offsets.delete();
+          for (int i = 0; i < count; i++) begin
+            offsets.push_back(frame * frame_length + $urandom_range(int'(frame_length) - 2));
+          end
+          offsets.sort();
+          foreach (offsets[i]) begin
+            push_single(s, offsets[i]);
+          end
+          if (s != closer) begin
+            push_idle(s, (frame + 1) * frame_length);
+          end
+        end
+        wait_offers_idle();
+        wait_cycles(80 + $urandom_range(7));
+        if (frame_open) begin
+          fail("the previous frame is still leaving");
+        end
+        push_idle(closer, (frame + 1) * frame_length + $urandom_range(int'(frame_length) / 2));
+        waited = 0;
+        while (!last_beat.exists(frame) && waited < 2000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (!last_beat.exists(frame)) begin
+          fail($sformatf("frame %0d never left", frame));
+        end
+        if (!model.close_cycle.exists(frame)) begin
+          fail($sformatf("no closing transfer recorded for frame %0d", frame));
+        end
+        latency = first_beat[frame] - model.close_cycle[frame];
+        if (latency > worst) begin
+          worst = latency;
+          worst_frame = frame;
+        end
+        frame++;
+      end
+      push_markers(frame + 2);
+      drain();
+      check_counters();
+      note($sformatf("largest close to beat latency %0d cycles, frame %0d", worst, worst_frame));
+      $display("FIGURE close_to_beat_cycles %0d", worst);
+    endtask
+
+    // ORDERING
+    // Random and equal keys, carries, late singles, an idle and a disabled stream, credits that come and go
+    task automatic test_ordering();
+      int disabled_stream;
+      int idle_stream;
+      longint allowance;
+      bit stop;
+
+      disabled_stream = $urandom_range(7);
+      idle_stream = (disabled_stream + 1 + $urandom_range(6)) % 8;
+      case ($urandom_range(2))
+        0: allowance = 0;
+        1: allowance = $urandom_range(int'(frame_length) * 2);
+        default: allowance = 3 * frame_length + $urandom_range(100);
+      endcase
+      set_allowance(allowance);
+      set_enable(8'hFF & ~(8'd1 << disabled_stream));
+      note($sformatf("allowance %0d, stream %0d disabled, stream %0d idle", allowance, disabled_stream, idle_stream));
+
+      traffic_late_percent = 3;
+      traffic_carry_percent = 10;
+      traffic_duplicate_percent = 15;
+      traffic_idle_percent = 4;
+      set_rates(30, 100);
+      start_grid($urandom(), 1);
+      push_traffic(0, 59, 8'd1 << idle_stream);
+      push_markers(62 + allowance / frame_length + 1);
+
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            credit_mode = $urandom_range(2);
+            wait_cycles(500 + $urandom_range(1500));
+          end
+        end
+        begin
+          wait_offers_idle();
+          stop = 1;
+          credit_mode = 0;
+        end
+      join
+      drain();
+      check_counters();
+    endtask
+
+    // WINDOW
+    task automatic test_window();
+      int extra_dropped[$];
+      int extra_carried[$];
+      int waiting_ids[$];
+      int waited;
+      int low_cycles;
+      longint allowance_limit;
+      logic [31:0] value;
+
+      // The window's end, with R held at frame 0 because stream 7 stays behind it
+      credit_mode = 0;
+      set_rates(100, 100);
+      start_grid($urandom(), 0);
+      for (int s = 3; s < 7; s++) begin
+        for (longint frame = 0; frame < 16; frame++) begin
+          for (int i = 0; i < chunk_events; i++) begin
+            push_single(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+          end
+        end
+      end
+      for (int i = 0; i < chunk_events; i++) begin
+        push_single(0, 15 * frame_length + 100 + i);
+        push_single(1, 14 * frame_length + 100 + i);
+      end
+      for (int i = 0; i < 3; i++) begin
+        extra_dropped.push_back(next_id);
+        push_single(0, 15 * frame_length + 200 + i);
+      end
+      for (int i = 0; i < 2; i++) begin
+        extra_carried.push_back(next_id);
+        push_single(1, 14 * frame_length + 200 + i);
+      end
+      waiting_ids.push_back(next_id);
+      push_single(2, 16 * frame_length + 5);
+      waiting_ids.push_back(next_id);
+      push_single(2, 16 * frame_length + 6);
+      push_single(2, 16 * frame_length + 7);
+
+      waited = 0;
+      low_cycles = 0;
+      while (waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+        if (!in_ready[2] && offer_queue[2].size() > 0) begin
+          low_cycles++;
+        end
+        if (out_valid) begin
+          fail("a frame left while frame 0 could not close");
+        end
+      end
+      if (low_cycles < 1000) begin
+        fail("stream 2 was not held at the window's end");
+      end
+
+      // Disabling stream 2 discards the single waiting in its lane and the one behind it, uncounted
+      stream_quiet[2] = 1;
+      model.disable_stream(2);
+      ring_write(REG_ENABLE, 32'hFB);
+      settle();
+      foreach (waiting_ids[i]) begin
+        if (!model.singles.exists(waiting_ids[i])) begin
+          fail("stream 2 did not fill its input buffer at the window's end");
+        end
+        model.discard(waiting_ids[i]);
+        bench_singles[2]--;
+      end
+      stream_quiet[2] = 0;
+      if (!in_ready[2]) begin
+        fail("in_ready of stream 2 is low after it was disabled");
+      end
+      push_idle(7, 17 * frame_length);
+      push_markers(19);
+      drain();
+      foreach (extra_dropped[i]) begin
+        if (model.singles[extra_dropped[i]].fate != FATE_DROPPED) begin
+          fail("a carry out of the window was not dropped");
+        end
+      end
+      foreach (extra_carried[i]) begin
+        if (model.singles[extra_carried[i]].fate != FATE_CARRIED) begin
+          fail("a carry into frame R + 15 was not carried");
+        end
+      end
+      check_counters();
+      set_enable(8'hFF);
+
+      // Frames closed faster than they are read: the egress is stopped while full frames arrive
+      core_reset(16);
+      wait_open();
+      credit_mode = 1;
+      start_grid($urandom(), 0);
+      for (longint frame = 0; frame < 30; frame++) begin
+        for (int s = 0; s < 8; s++) begin
           for (int i = 0; i < chunk_events; i++) begin
             push_single(s, frame * frame_length + 1 + $urandom_range(int'(frame_length) - 2));
           end
-        end else begin
-          push_single(s, frame * frame_length + 7);
         end
       end
-    end
-  endfunction
-
-  // CREDITS
-  task automatic test_credits();
-    credit_mode = 0;
-    set_rates(100, 100);
-    start_grid($urandom(), 0);
-    push_full_frames(1, 2);
-    push_markers(4);
-    drain();
-
-    // Credits returned with none outstanding change nothing
-    extra_credits = 5;
-    wait_cycles(60);
-    credit_mode = 1;
-    push_full_frames(5, 2);
-    push_markers(8);
-    expect_outstanding(8);
-
-    // CREDITS reaches the egress only at the next rst_n
-    ring_write(REG_CREDITS, 4);
-    credit_mode = 0;
-    drain();
-    credit_mode = 1;
-    push_full_frames(9, 2);
-    push_markers(12);
-    expect_outstanding(8);
-    credit_mode = 0;
-    drain();
-    check_counters();
-
-    // rst_n alone keeps the ring's values: 4 credits and stream 7 disabled
-    ring_write(REG_ENABLE, 32'h7F);
-    model.enable = 8'h7F;
-    core_reset(16);
-    wait_open();
-    if (credit_limit != 4) begin
-      fail("CREDITS was not taken after rst_n");
-    end
-    credit_mode = 1;
-    start_grid($urandom(), 1);
-    push_full_frames(1, 2);
-    push_markers(4);
-    expect_outstanding(4);
-    credit_mode = 0;
-    drain();
-    if (bench_singles[7] != 0 || discarded[7] == 0) begin
-      fail("stream 7 was not discarded while disabled");
-    end
-    check_counters();
-
-    // A CREDITS value of 0 is stored as 1, and 15 is the largest
-    ring_write(REG_CREDITS, 0);
-    ring_expect(REG_CREDITS);
-    ring_write(REG_ENABLE, 32'hFF);
-    model.enable = 8'hFF;
-    core_reset(17);
-    wait_open();
-    credit_mode = 1;
-    start_grid($urandom(), 0);
-    push_full_frames(1, 1);
-    push_markers(3);
-    expect_outstanding(1);
-    credit_mode = 0;
-    drain();
-    ring_write(REG_CREDITS, 15);
-    core_reset(18);
-    wait_open();
-    credit_mode = 1;
-    start_grid($urandom(), 0);
-    push_full_frames(1, 2);
-    push_markers(4);
-    expect_outstanding(15);
-    credit_mode = 0;
-    drain();
-    check_counters();
-  endtask
-
-  // TIMESTAMP WRAP
-  task automatic test_wrap();
-    logic [31:0] starts[4];
-    longint allowances[4];
-
-    traffic_late_percent = 3;
-    traffic_carry_percent = 10;
-    traffic_duplicate_percent = 10;
-    traffic_idle_percent = 3;
-    set_rates(50, 100);
-    credit_mode = 0;
-    set_allowance(100 + $urandom_range(int'(frame_length)));
-    start_grid(32'h0 - 32'(20 * frame_length) - $urandom_range(int'(frame_length)), 1);
-    push_traffic(0, 40, 8'h00);
-    push_markers(44);
-    drain();
-    check_counters();
-
-    // First keys anywhere, each after a reset in mid-traffic
-    starts[0] = 32'h9000_0000 + $urandom_range(1000);
-    starts[1] = 32'h1000_0000 + $urandom_range(1000);
-    starts[2] = 32'hFFFF_FF00;
-    starts[3] = 32'h0000_0010;
-    allowances[0] = 0;
-    allowances[1] = frame_length;
-    allowances[2] = 0;
-    allowances[3] = 300;
-    for (int round = 0; round < 4; round++) begin
-      push_traffic(0, 30, 8'h00);
-      wait_cycles(200 + $urandom_range(400));
-      core_reset(16 + $urandom_range(8));
-      wait_open();
-      set_allowance(allowances[round]);
-      start_grid(starts[round] - 32'(allowances[round]), 1);
-      push_traffic(0, 12, 8'h00);
-      push_markers(16);
+      push_markers(31);
+      wait_cycles(4000);
+      if (outstanding != credit_limit) begin
+        fail($sformatf("%0d beats outstanding with the credits held, expected %0d", outstanding, credit_limit));
+      end
+      if (in_ready == 8'hFF) begin
+        fail("ingress kept taking transfers with 16 frames unread");
+      end
+      credit_mode = 0;
       drain();
       check_counters();
-    end
-  endtask
 
-  // ENABLE AND ALLOWANCE DURING TRAFFIC
-  task automatic test_enable();
-    longint frame;
-    int late_ids[$];
-    longint position;
-    longint allowance;
-
-    traffic_late_percent = 2;
-    traffic_carry_percent = 5;
-    traffic_duplicate_percent = 10;
-    traffic_idle_percent = 3;
-    set_rates(60, 100);
-    credit_mode = 0;
-    start_grid($urandom(), 1);
-    push_traffic(0, 9, 8'h00);
-    wait_cycles(400);
-
-    // Stream 5 is disabled in mid-traffic, and the others carry on without it
-    set_enable(8'hDF);
-    push_traffic(10, 24, 8'h00);
-    wait_cycles(1500);
-
-    // Stream 5 comes back behind the others: its singles for closed frames are late
-    set_enable(8'hFF);
-    for (int i = 0; i < 6; i++) begin
-      frame = model.last_frame_sent - $urandom_range(2);
-      if (frame < 0) begin
-        frame = 0;
-      end
-      late_ids.push_back(next_id);
-      offer_queue[5].push_back(make_single(5, key_at(frame, $urandom_range(int'(frame_length) - 1))));
-    end
-    position = model.watermark_high[5] + 1;
-    for (int i = 0; i < 20; i++) begin
-      position += $urandom_range(int'(frame_length) / 2);
-      push_single(5, position);
-    end
-    push_traffic(25, 34, 8'h20);
-    wait_offers_idle();
-    foreach (late_ids[i]) begin
-      if (model.singles[late_ids[i]].fate != FATE_LATE) begin
-        fail("a single for a closed frame was not late after enabling its stream");
-      end
-    end
-
-    // A larger allowance in mid-traffic reopens nothing
-    traffic_late_percent = 0;
-    push_traffic(35, 50, 8'h00);
-    wait_cycles(300);
-    allowance = 4 * frame_length + 17;
-    set_allowance(allowance);
-    wait_offers_idle();
-    for (int s = 0; s < 8; s++) begin
-      late_ids.push_back(next_id);
-      push_single(s, model.last_frame_sent * frame_length + $urandom_range(int'(frame_length) - 1));
-    end
-    traffic_late_percent = 2;
-    push_traffic(51, 60, 8'h00);
-    push_markers(66);
-    drain();
-    for (int i = late_ids.size() - 8; i < late_ids.size(); i++) begin
-      if (model.singles[late_ids[i]].fate != FATE_LATE) begin
-        fail("a single for a sent frame was not late after the allowance grew");
-      end
-    end
-    check_counters();
-  endtask
-
-  // CORE RESET
-  task automatic test_reset_core();
-    // Every length modulo 4 at and near the minimum, asserted at each phase of clk_div4, in mid-traffic
-    traffic_late_percent = 3;
-    traffic_carry_percent = 10;
-    traffic_duplicate_percent = 10;
-    traffic_idle_percent = 3;
-    credit_mode = 0;
-    for (int round = 0; round < 16; round++) begin
-      int length;
-      int phase;
-      logic [31:0] value;
-      length = 16 + (round % 4) + ((round >= 12) ? 8 : 0);
-      phase = (round / 4) % 4;
-      set_rates(40, 100);
-      start_grid($urandom(), round % 2);
-      push_traffic(0, 20, 8'h00);
-      wait_cycles(100 + $urandom_range(600));
-      while (((cycle + 1 - release_edge - 5) % 4) != phase) begin
-        @(negedge clk_core);
-      end
-      core_reset(length);
-
-      // Ingress, egress and ring are all asked in the first cycle after the reset
-      start_grid($urandom(), 1);
-      drive_offers();
-      out_credit = 1;
-      fork
-        ring_expect(REG_ENABLE);
-        wait_open();
-      join
-      push_traffic(0, 6, 8'h00);
-      push_markers(9);
-      drain();
-      if (round % 4 == 3) begin
-        check_counters();
-      end
-    end
-
-    // rst_n in each cycle of the configuration transfer that follows a ring write
-    for (int offset = 0; offset < 100; offset++) begin
-      int credits;
-      logic [7:0] mask;
-      credits = (offset % 2 == 0) ? 4 : 6;
-      mask = (offset % 3 == 0) ? 8'h7F : 8'hFF;
-      ring_write(REG_ENABLE, {24'h0, mask});
-      ring_write(REG_CREDITS, credits);
-      wait_cycles(offset);
-      model.enable = mask;
+      // Largest allowance, written above its limit, with sparse streams
       core_reset(16);
       wait_open();
-      if (credit_limit != credits) begin
-        fail("the credit count after rst_n is not the ring's CREDITS");
+      allowance_limit = 15 * frame_length - 1;
+      set_allowance(64'hFFFF);
+      ring_read(REG_ALLOWANCE, value);
+      if (longint'(value) != allowance_limit) begin
+        fail($sformatf("ALLOWANCE reads %h after writing FFFF, expected %h", value, allowance_limit));
+      end
+      set_rates(10, 40);
+      start_grid($urandom(), 1);
+      for (int s = 0; s < 8; s++) begin
+        longint position;
+        position = allowance_limit + 200;
+        for (int i = 0; i < 25; i++) begin
+          position += $urandom_range(int'(frame_length) * 20);
+          if ($urandom_range(3) == 0) begin
+            push_idle(s, position);
+          end else begin
+            push_single(s, position);
+          end
+        end
+      end
+      begin
+        longint highest;
+        highest = 0;
+        for (int s = 0; s < 8; s++) begin
+          if (gen_high[s] > highest) begin
+            highest = gen_high[s];
+          end
+        end
+        push_markers(highest / frame_length + 2);
+      end
+      drain();
+      check_counters();
+    endtask
+
+    // LATE SINGLES
+    task automatic test_late();
+      longint frame;
+      int lq_stream;
+      int lq_ids[$];
+      int beats_before;
+      int waited;
+      int kept;
+
+      credit_mode = 0;
+      set_rates(100, 100);
+      start_grid($urandom(), 0);
+
+      // Late singles in every cycle around a close. One stream closes the frame, with singles for it on
+      // both sides of its closing marker, while another, already past the frame, sends singles for it.
+      // The roles turn over every stream.
+      frame = 1;
+      for (int round = 0; round < 32; round++) begin
+        int on_time;
+        int pad;
+        int sender;
+        int closer;
+        sender = round % 8;
+        closer = (sender + 1 + (round / 8) % 7) % 8;
+        on_time = 1 + $urandom_range(chunk_events - 1);
+        pad = $urandom_range(10);
+        for (int s = 0; s < 8; s++) begin
+          if (s != sender && s != closer) begin
+            push_single(s, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+            push_idle(s, (frame + 1) * frame_length);
+          end
+        end
+        push_idle(sender, (frame + 1) * frame_length);
+        for (int i = 0; i < pad; i++) begin
+          push_idle(sender, (frame + 1) * frame_length);
+        end
+        for (int i = 0; i < 14; i++) begin
+          push_single(sender, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+        end
+        for (int i = 0; i < on_time; i++) begin
+          push_single(closer, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+        end
+        push_idle(closer, (frame + 1) * frame_length);
+        for (int i = 0; i < 4; i++) begin
+          push_single(closer, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+        end
+        wait_offers_idle();
+        wait_cycles($urandom_range(40));
+        frame++;
+      end
+      push_markers(frame + 1);
+      drain();
+      check_counters();
+
+      // A full late queue: the egress is held at zero credits, then one stream sends 74 late singles
+      lq_stream = $urandom_range(7);
+      credit_mode = 1;
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < chunk_events; i++) begin
+          push_single(s, (frame + 1) * frame_length + 1 + $urandom_range(int'(frame_length) - 2));
+        end
+      end
+      push_markers(frame + 3);
+      waited = 0;
+      while ((outstanding != credit_limit || cycle - last_beat_cycle < 100) && waited < 5000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (outstanding != credit_limit) begin
+        fail("the egress did not spend its credits");
+      end
+      beats_before = beats_out;
+      for (int i = 0; i < 74; i++) begin
+        lq_ids.push_back(next_id);
+        offer_queue[lq_stream].push_back(make_single(lq_stream, key_at(frame - 2, i)));
+      end
+      wait_offers_idle();
+      wait_cycles(200);
+      if (beats_out != beats_before) begin
+        fail("a beat left with no credit");
+      end
+      late_beats_full = 0;
+      late_beats_partial = 0;
+      credit_mode = 0;
+      push_markers(frame + 5);
+      drain();
+
+      // The queue keeps 64 singles and the stager four more, read while the egress is stopped
+      kept = 0;
+      foreach (lq_ids[i]) begin
+        if (model.singles[lq_ids[i]].fate != FATE_LATE) begin
+          fail("a single for a frame behind the watermark was not late");
+        end
+        if (model.singles[lq_ids[i]].seen) begin
+          if (kept != i) begin
+            fail($sformatf("late single %0d left after an earlier one was dropped", i));
+          end
+          kept++;
+        end
+      end
+      if (kept != 68) begin
+        fail($sformatf("%0d of 74 late singles kept with the egress stopped, expected 68", kept));
+      end
+      if (late_beats_partial > 1) begin
+        fail($sformatf("%0d late beats with fewer than four singles while the late queue drained", late_beats_partial));
+      end
+      note($sformatf("late queue and stager kept %0d singles in %0d full late beats", kept, late_beats_full));
+      check_counters();
+    endtask
+
+    // Waits until the egress has spent what it may and gone quiet, then checks the count
+    task automatic expect_outstanding(int expected);
+      int waited;
+      waited = 0;
+      while ((outstanding != expected || cycle - last_beat_cycle < 120) && waited < 6000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (outstanding != expected) begin
+        fail($sformatf("%0d beats outstanding with the credits held, expected %0d", outstanding, expected));
+      end
+    endtask
+
+    function automatic void push_full_frames(longint first, int count);
+      for (longint frame = first; frame < first + count; frame++) begin
+        for (int s = 0; s < 8; s++) begin
+          if (model.enable[s]) begin
+            for (int i = 0; i < chunk_events; i++) begin
+              push_single(s, frame * frame_length + 1 + $urandom_range(int'(frame_length) - 2));
+            end
+          end else begin
+            push_single(s, frame * frame_length + 7);
+          end
+        end
+      end
+    endfunction
+
+    // CREDITS
+    task automatic test_credits();
+      credit_mode = 0;
+      set_rates(100, 100);
+      start_grid($urandom(), 0);
+      push_full_frames(1, 2);
+      push_markers(4);
+      drain();
+
+      // Credits returned with none outstanding change nothing
+      extra_credits = 5;
+      wait_cycles(60);
+      credit_mode = 1;
+      push_full_frames(5, 3);
+      push_markers(9);
+      expect_outstanding(8);
+      credit_mode = 0;
+      drain();
+      check_counters();
+
+      // rst_n alone keeps the ring's values: 4 credits and stream 7 disabled
+      ring_write(REG_CREDITS, 4);
+      ring_write(REG_ENABLE, 32'h7F);
+      model.enable = 8'h7F;
+      core_reset(16);
+      wait_open();
+      if (credit_limit != 4) begin
+        fail("CREDITS was not taken after rst_n");
       end
       credit_mode = 1;
-      start_grid($urandom(), 0);
-      push_full_frames(0, 1);
-      push_markers(2);
-      expect_outstanding(credits);
+      start_grid($urandom(), 1);
+      push_full_frames(1, 2);
+      push_markers(4);
+      expect_outstanding(4);
       credit_mode = 0;
-    end
-    drain();
-    check_counters();
-  endtask
+      drain();
+      if (bench_singles[7] != 0 || discarded[7] == 0) begin
+        fail("stream 7 was not discarded while disabled");
+      end
+      check_counters();
 
-  // RING RESET
-  task automatic test_reset_ring();
-    longint allowance;
-    logic [31:0] value;
-    int request;
-    bit done;
+      // A CREDITS value of 0 is stored as 1, and 15 is the largest
+      ring_write(REG_CREDITS, 0);
+      ring_expect(REG_CREDITS);
+      ring_write(REG_ENABLE, 32'hFF);
+      model.enable = 8'hFF;
+      core_reset(17);
+      wait_open();
+      credit_mode = 1;
+      start_grid($urandom(), 0);
+      push_full_frames(1, 1);
+      push_markers(3);
+      expect_outstanding(1);
+      credit_mode = 0;
+      drain();
+      ring_write(REG_CREDITS, 15);
+      core_reset(18);
+      wait_open();
+      credit_mode = 1;
+      start_grid($urandom(), 0);
+      push_full_frames(1, 4);
+      push_markers(6);
+      expect_outstanding(15);
+      credit_mode = 0;
+      drain();
+      check_counters();
 
-    traffic_late_percent = 0;
-    traffic_carry_percent = 10;
-    traffic_duplicate_percent = 10;
-    traffic_idle_percent = 3;
-    set_rates(40, 100);
-    credit_mode = 0;
-    allowance = 2 * frame_length + 5;
-    set_allowance(allowance);
-    start_grid($urandom(), 1);
-
-    // ring_rst_n alone in mid-traffic, and a ring access in the first cycle after it
-    push_traffic(0, 30, 8'h00);
-    wait_cycles(500);
-    model.change_allowance(0);
-    ring_reset(4, 2.1);
-    request = queue_packet(OP_READ, 0, REG_ENABLE, 0, 6);
-    wait_request(request, done);
-    if (done && result_data(request) != 32'hFF) begin
-      fail("a read in the first cycle after ring_rst_n returned a wrong value");
-    end
-    settle();
-    model.set_allowance(0);
-    ring_expect(REG_ENABLE);
-    ring_expect(REG_ALLOWANCE);
-    ring_expect(REG_CREDITS);
-    traffic_late_percent = 3;
-    push_traffic(31, 40, 8'h00);
-    push_markers(43);
-    drain();
-    check_counters();
-
-    // ring_rst_n in each ring cycle of a configuration write
-    for (int offset = 0; offset < 9; offset++) begin
-      set_allowance(frame_length + offset);
-      traffic_late_percent = 0;
-      push_traffic(44 + offset * 6, 49 + offset * 6, 8'h00);
-      model.change_allowance(0);
-      model.change_allowance(frame_length / 2);
-      request = queue_packet(OP_WRITE, 0, REG_ALLOWANCE, frame_length / 2, 6);
-      repeat (offset) @(negedge clk_ring);
-      ring_reset(4, 0.3 * offset);
-      ring_recover();
+      // CREDITS written without rst_n changes neither the count nor its ceiling
+      ring_write(REG_CREDITS, 4);
       settle();
-      model.set_allowance(0);
-      ring_expect(REG_ALLOWANCE);
-      ring_expect(REG_ENABLE);
+      credit_mode = 1;
+      push_full_frames(7, 4);
+      push_markers(12);
+      expect_outstanding(15);
+      credit_mode = 0;
+      drain();
+      check_counters();
+    endtask
+
+    // TIMESTAMP WRAP
+    task automatic test_wrap();
+      logic [31:0] starts[4];
+      longint allowances[4];
+
+      traffic_late_percent = 3;
+      traffic_carry_percent = 10;
+      traffic_duplicate_percent = 10;
+      traffic_idle_percent = 3;
+      set_rates(50, 100);
+      credit_mode = 0;
+      set_allowance(100 + $urandom_range(int'(frame_length)));
+      start_grid(32'h0 - 32'(20 * frame_length) - $urandom_range(int'(frame_length)), 1);
+      push_traffic(0, 40, 8'h00);
+      push_markers(44);
+      drain();
+      check_counters();
+
+      // First keys anywhere, each after a reset in mid-traffic
+      starts[0] = 32'h9000_0000 + $urandom_range(1000);
+      starts[1] = 32'h1000_0000 + $urandom_range(1000);
+      starts[2] = 32'hFFFF_FF00;
+      starts[3] = 32'h0000_0010;
+      allowances[0] = 0;
+      allowances[1] = frame_length;
+      allowances[2] = 0;
+      allowances[3] = 300;
+      for (int round = 0; round < 4; round++) begin
+        longint first;
+        first = next_frame();
+        push_traffic(first, first + 30, 8'h00);
+        wait_cycles(200 + $urandom_range(400));
+        core_reset(16 + $urandom_range(8));
+        wait_open();
+        set_allowance(allowances[round]);
+        start_grid(starts[round] - 32'(allowances[round]), 1);
+        push_traffic(0, 12, 8'h00);
+        push_markers(16);
+        drain();
+        check_counters();
+      end
+    endtask
+
+    // ENABLE AND ALLOWANCE DURING TRAFFIC
+    task automatic test_enable();
+      longint frame;
+      int late_ids[$];
+      longint position;
+      longint allowance;
+      longint first;
+
+      traffic_late_percent = 2;
+      traffic_carry_percent = 5;
+      traffic_duplicate_percent = 10;
+      traffic_idle_percent = 3;
+      set_rates(60, 100);
+      credit_mode = 0;
+      start_grid($urandom(), 1);
+      push_traffic(0, 9, 8'h00);
+      wait_cycles(400);
+
+      // A larger allowance in mid-traffic reopens nothing
+      traffic_late_percent = 0;
+      push_traffic(10, 25, 8'h00);
+      wait_cycles(300);
+      allowance = 4 * frame_length + 17;
+      set_allowance(allowance);
       wait_offers_idle();
-    end
-    traffic_late_percent = 3;
-    push_traffic(100, 106, 8'h00);
-    push_markers(109);
-    drain();
-    check_counters();
-
-    // ring_rst_n in each ring cycle of a status snapshot
-    for (int offset = 0; offset < 12; offset++) begin
-      int polls;
-      request = queue_packet(OP_WRITE, 0, REG_SNAPSHOT, 1, 6);
-      repeat (offset) @(negedge clk_ring);
-      ring_reset(4, 0.7);
-      ring_recover();
-      polls = 0;
-      value = 1;
-      while (value[0] && polls < 50) begin
-        ring_read(REG_STATUS, value);
-        polls++;
+      for (int s = 0; s < 8; s++) begin
+        late_ids.push_back(next_id);
+        push_single(s, model.last_frame_sent * frame_length + $urandom_range(int'(frame_length) - 1));
       end
-      if (value[0]) begin
-        fail("STATUS stuck after ring_rst_n during a snapshot");
+      traffic_late_percent = 2;
+      push_traffic(26, 35, 8'h00);
+      push_markers(38);
+      drain();
+      foreach (late_ids[i]) begin
+        if (model.singles[late_ids[i]].fate != FATE_LATE) begin
+          fail("a single for a sent frame was not late after the allowance grew");
+        end
       end
-    end
-    check_counters();
+      check_counters();
+      set_allowance(0);
 
-    // Both resets together at their minimum lengths, from the middle of traffic
-    for (int round = 0; round < 6; round++) begin
-      set_allowance(frame_length + round);
-      ring_write(REG_CREDITS, 5);
-      push_traffic(0, 20, 8'h00);
-      wait_cycles(200 + $urandom_range(400));
+      // Each stream in turn is disabled in mid-traffic, and the others close frames without it. It
+      // comes back behind them: its singles for closed frames are late, the rest are placed.
+      for (int stream = 0; stream < 8; stream++) begin
+        set_enable(8'hFF & ~(8'd1 << stream));
+        first = next_frame();
+        push_traffic(first, first + 4, 8'h00);
+        wait_closes(first + 2, $sformatf("with stream %0d disabled", stream));
+
+        set_enable(8'hFF);
+        late_ids.delete();
+        for (int i = 0; i < 4; i++) begin
+          frame = model.last_frame_sent - $urandom_range(2);
+          if (frame < 0) begin
+            frame = 0;
+          end
+          late_ids.push_back(next_id);
+          offer_queue[stream].push_back(make_single(stream, key_at(frame, $urandom_range(int'(frame_length) - 1))));
+        end
+        position = model.watermark_high[stream] + 1;
+        for (int i = 0; i < 6; i++) begin
+          position += $urandom_range(int'(frame_length) / 2);
+          push_single(stream, position);
+        end
+        first = next_frame();
+        push_traffic(first, first + 2, 8'd1 << stream);
+        wait_offers_idle();
+        foreach (late_ids[i]) begin
+          if (model.singles[late_ids[i]].fate != FATE_LATE) begin
+            fail($sformatf("a single of stream %0d for a closed frame was not late after enabling it", stream));
+          end
+        end
+      end
+      push_markers(next_frame() + 1);
+      drain();
+      check_counters();
+    endtask
+
+    // Frames up to the given one must leave within a bound while traffic flows
+    task automatic wait_closes(longint frame, string condition);
+      int waited;
+      waited = 0;
+      while (model.last_frame_sent < frame && waited < 20000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (model.last_frame_sent < frame) begin
+        fail($sformatf("frames stopped closing %s: frame %0d never left, the last was %0d", condition, frame,
+                       model.last_frame_sent));
+      end
+    endtask
+
+    // CORE RESET
+    task automatic test_reset_core();
+      // Every length modulo 4 at and near the minimum, asserted at each phase of clk_div4, in mid-traffic
+      traffic_late_percent = 3;
+      traffic_carry_percent = 10;
+      traffic_duplicate_percent = 10;
+      traffic_idle_percent = 3;
+      credit_mode = 0;
+      start_grid($urandom(), 1);
+      for (int round = 0; round < 16; round++) begin
+        int length;
+        int phase;
+        longint first;
+        length = 16 + (round % 4) + ((round >= 12) ? 8 : 0);
+        phase = (round / 4) % 4;
+        set_rates(40, 100);
+        first = next_frame();
+        push_traffic(first, first + 20, 8'h00);
+        wait_cycles(100 + $urandom_range(600));
+        while (((cycle + 1 - release_edge - 5) % 4) != phase) begin
+          @(negedge clk_core);
+        end
+        core_reset(length);
+
+        // Ingress, egress and ring are all asked in the first cycle after the reset
+        start_grid($urandom(), 1);
+        drive_offers();
+        out_credit = 1;
+        fork
+          ring_expect(REG_ENABLE);
+          wait_open();
+        join
+        push_traffic(0, 6, 8'h00);
+        push_markers(9);
+        drain();
+        if (round % 4 == 3) begin
+          check_counters();
+        end
+      end
+
+      // Resets in saturated traffic, where frame reads and tree transfers are always in progress
+      set_rates(100, 100);
+      for (int round = 0; round < 8; round++) begin
+        longint first;
+        first = next_frame();
+        push_full_frames(first, 12);
+        push_markers(first + 13);
+        wait_cycles(150 + $urandom_range(250));
+        core_reset(16 + round % 4);
+        wait_open();
+        start_grid($urandom(), round % 2);
+      end
+      push_full_frames(1, 3);
+      push_markers(5);
+      drain();
+      check_counters();
+
+      // A snapshot asked for while clk_core is in reset is ignored, and STATUS clears
+      push_traffic(next_frame(), next_frame() + 8, 8'h00);
+      wait_cycles(300);
       fork
-        core_reset(16);
+        core_reset(20);
         begin
-          #(0.6 * round * period_ns + 0.05);
-          ring_reset(4, 0.4);
-          ring_recover();
+          wait_cycles(1);
+          ring_write(REG_SNAPSHOT, 0);
         end
       join
-      model.set_allowance(0);
-      wait_open();
-      if (credit_limit != 8) begin
-        fail("the credit count after both resets is not the default");
+      begin
+        logic [31:0] status;
+        int polls;
+        status = 1;
+        polls = 0;
+        while (status[0] && polls < 50) begin
+          ring_read(REG_STATUS, status);
+          polls++;
+        end
+        if (status[0]) begin
+          fail("STATUS stuck after a snapshot during rst_n");
+        end
       end
-      ring_expect(REG_ALLOWANCE);
-      ring_expect(REG_CREDITS);
+      wait_open();
       start_grid($urandom(), 1);
-      traffic_late_percent = 3;
       push_traffic(0, 6, 8'h00);
       push_markers(9);
       drain();
       check_counters();
-    end
-  endtask
 
-  // RING REGISTERS AND PACKETS
-  task automatic test_ring();
-    logic [31:0] value;
-    logic [31:0] result;
-    logic [7:0] addresses[$];
-    logic [31:0] values[$];
-    longint allowance_limit;
-    int request;
-    bit done;
-    int singles_before[8];
-    int beats_before;
-
-    allowance_limit = 15 * frame_length - 1;
-
-    // Defaults and counters after reset
-    ring_expect(REG_ID);
-    ring_expect(REG_ENABLE);
-    ring_expect(REG_ALLOWANCE);
-    ring_expect(REG_CREDITS);
-    ring_expect(REG_SNAPSHOT);
-    check_counters();
-
-    // Read and write fields
-    ring_write(REG_ENABLE, 32'hFFFF_FF5A);
-    ring_expect(REG_ENABLE);
-    ring_write(REG_ENABLE, 32'hFF);
-    ring_write(REG_ALLOWANCE, 32'hFFFF);
-    ring_expect(REG_ALLOWANCE);
-    ring_write(REG_ALLOWANCE, allowance_limit + 1);
-    ring_expect(REG_ALLOWANCE);
-    ring_write(REG_ALLOWANCE, allowance_limit);
-    ring_expect(REG_ALLOWANCE);
-    ring_write(REG_ALLOWANCE, allowance_limit - 1);
-    ring_expect(REG_ALLOWANCE);
-    ring_write(REG_ALLOWANCE, 32'h1234);
-    ring_expect(REG_ALLOWANCE);
-    ring_write(REG_ALLOWANCE, 0);
-    ring_write(REG_CREDITS, 0);
-    ring_expect(REG_CREDITS);
-    ring_write(REG_CREDITS, 32'hFFFF_FFF5);
-    ring_expect(REG_CREDITS);
-    ring_write(REG_CREDITS, 15);
-    ring_expect(REG_CREDITS);
-    ring_write(REG_CREDITS, 8);
-    ring_write(REG_ID, 32'h0);
-    ring_expect(REG_ID);
-    ring_write(REG_STATUS, 32'hFFFF_FFFF);
-    ring_read(REG_STATUS, value);
-    if (value[31:1] != 0) begin
-      fail($sformatf("STATUS reads %h after a write", value));
-    end
-
-    // Unused addresses read 0, and writes to them alias nothing
-    addresses = '{8'h41, 8'h81, 8'hC1, 8'h09};
-    foreach (addresses[i]) begin
-      ring_write(addresses[i], 32'h0);
-    end
-    addresses = '{8'h42, 8'h83, 8'h06, 8'h0F, 8'h33, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
-    foreach (addresses[i]) begin
-      ring_write(addresses[i], 32'h0000_0003);
-    end
-    addresses = '{8'h06, 8'h07, 8'h08, 8'h0F, 8'h33, 8'h34, 8'h3F, 8'h40, 8'h41, 8'h81, 8'hC1, 8'hFF};
-    ring_read_block(addresses, values);
-    foreach (values[i]) begin
-      if (values[i] != 0) begin
-        fail($sformatf("unused address %h reads %h", addresses[i], values[i]));
+      // rst_n in each cycle of the configuration transfer that follows a ring write
+      for (int offset = 0; offset < 100; offset++) begin
+        int credits;
+        logic [7:0] mask;
+        credits = (offset % 2 == 0) ? 4 : 6;
+        mask = (offset % 3 == 0) ? 8'h7F : 8'hFF;
+        ring_write(REG_ENABLE, {24'h0, mask});
+        ring_write(REG_CREDITS, credits);
+        wait_cycles(offset);
+        model.enable = mask;
+        core_reset(16);
+        wait_open();
+        if (credit_limit != credits) begin
+          fail("the credit count after rst_n is not the ring's CREDITS");
+        end
+        credit_mode = 1;
+        start_grid($urandom(), 0);
+        push_full_frames(0, 1);
+        push_markers(2);
+        expect_outstanding(credits);
+        credit_mode = 0;
       end
-    end
-    ring_expect(REG_ENABLE);
-    ring_expect(REG_ALLOWANCE);
-    ring_expect(REG_CREDITS);
+      drain();
+      check_counters();
+    endtask
 
-    // Hop counts: a node that does not act passes the packet on with one hop less
-    ring_access(OP_WRITE, 1, REG_ENABLE, 32'h0, result);
-    ring_access(OP_WRITE, 6'd63, REG_ENABLE, 32'h0, result);
-    ring_access(OP_READ, 2, REG_ID, 32'hDEAD_BEEF, result);
-    if (result != 32'hDEAD_BEEF) begin
-      fail("a read for another node had its data replaced");
-    end
-    ring_access(OP_NOP, 0, REG_ENABLE, 32'h0, result);
-    ring_access(OP_DONE, 0, REG_ENABLE, 32'h0, result);
-    ring_expect(REG_ENABLE);
+    // RING RESET
+    task automatic test_reset_ring();
+      longint allowance;
+      logic [31:0] value;
+      int request;
+      bit done;
 
-    // A run of fewer than six bytes is acted on by nobody, and the next packet is whole
-    request = queue_packet(OP_WRITE, 0, REG_ENABLE, 32'h0, 3);
-    queue_gap(2);
-    request = queue_packet(OP_WRITE, 0, REG_CREDITS, 32'h1, 5);
-    queue_gap(1);
-    ring_expect(REG_ENABLE);
-    ring_expect(REG_CREDITS);
+      traffic_late_percent = 0;
+      traffic_carry_percent = 10;
+      traffic_duplicate_percent = 10;
+      traffic_idle_percent = 3;
+      set_rates(40, 100);
+      credit_mode = 0;
+      allowance = 2 * frame_length + 5;
+      set_allowance(allowance);
+      start_grid($urandom(), 1);
 
-    // Back-to-back packets with no idle cycle between them
-    addresses.delete();
-    for (int i = 0; i < 4; i++) begin
-      addresses.push_back(REG_ID);
-      addresses.push_back(REG_ENABLE);
-      addresses.push_back(REG_CREDITS);
-    end
-    ring_read_block(addresses, values);
-    foreach (values[i]) begin
-      logic [31:0] expected;
-      void'(shadow_known(addresses[i], expected));
-      if (values[i] != expected) begin
-        fail($sformatf("back-to-back read of %h returned %h", addresses[i], values[i]));
+      // ring_rst_n alone in mid-traffic, and a ring access in the first cycle after it
+      push_traffic(0, 30, 8'h00);
+      wait_cycles(500);
+      model.change_allowance(0);
+      fork
+        ring_reset(4, 2.1);
+        begin
+          @(negedge clk_ring);
+          void'(queue_packet(OP_WRITE, 0, REG_ENABLE, 32'h0, 2));
+        end
+      join
+      request = queue_packet(OP_READ, 0, REG_ENABLE, 0, 6);
+      wait_request(request, done);
+      if (done && result_data(request) != 32'hFF) begin
+        fail("a read in the first cycle after ring_rst_n returned a wrong value");
       end
-    end
+      settle();
+      model.set_allowance(0);
+      ring_expect(REG_ENABLE);
+      ring_expect(REG_ALLOWANCE);
+      ring_expect(REG_CREDITS);
+      traffic_late_percent = 3;
+      push_traffic(31, 40, 8'h00);
+      push_markers(43);
+      drain();
+      check_counters();
 
-    // Counters against the bench's own counts, quiet and in mid-traffic
-    traffic_late_percent = 4;
-    traffic_carry_percent = 15;
-    traffic_duplicate_percent = 10;
-    traffic_idle_percent = 3;
-    set_rates(50, 100);
-    credit_mode = 0;
-    start_grid($urandom(), 1);
-    push_traffic(0, 12, 8'h00);
-    push_markers(15);
-    drain();
-    check_counters();
+      // ring_rst_n in each ring cycle of a configuration write
+      for (int offset = 0; offset < 9; offset++) begin
+        set_allowance(frame_length + offset);
+        traffic_late_percent = 0;
+        push_traffic(44 + offset * 6, 49 + offset * 6, 8'h00);
+        model.change_allowance(0);
+        model.change_allowance(frame_length / 2);
+        request = queue_packet(OP_WRITE, 0, REG_ALLOWANCE, frame_length / 2, 6);
+        repeat (offset) @(negedge clk_ring);
+        ring_reset(4, 0.3 * offset);
+        ring_recover();
+        settle();
+        model.set_allowance(0);
+        ring_expect(REG_ALLOWANCE);
+        ring_expect(REG_ENABLE);
+        wait_offers_idle();
+      end
+      traffic_late_percent = 3;
+      push_traffic(100, 106, 8'h00);
+      push_markers(109);
+      drain();
+      check_counters();
 
-    push_traffic(16, 40, 8'h00);
-    wait_cycles(600);
-    for (int s = 0; s < 8; s++) begin
-      singles_before[s] = bench_singles[s];
-    end
-    beats_before = beats_out;
-    ring_write(REG_SNAPSHOT, 0);
-    ring_write(REG_SNAPSHOT, 0);
-    value = 1;
-    while (value[0]) begin
+      // ring_rst_n in each ring cycle of a status snapshot
+      for (int offset = 0; offset < 12; offset++) begin
+        int polls;
+        request = queue_packet(OP_WRITE, 0, REG_SNAPSHOT, 1, 6);
+        repeat (offset) @(negedge clk_ring);
+        ring_reset(4, 0.7);
+        ring_recover();
+        polls = 0;
+        value = 1;
+        while (value[0] && polls < 50) begin
+          ring_read(REG_STATUS, value);
+          polls++;
+        end
+        if (value[0]) begin
+          fail("STATUS stuck after ring_rst_n during a snapshot");
+        end
+      end
+      check_counters();
+
+      // Both resets together at their minimum lengths, from the middle of traffic
+      for (int round = 0; round < 6; round++) begin
+        longint first;
+        set_allowance(frame_length + round);
+        ring_write(REG_CREDITS, 5);
+        first = next_frame();
+        push_traffic(first, first + 20, 8'h00);
+        wait_cycles(200 + $urandom_range(400));
+        fork
+          core_reset(16);
+          begin
+            #(0.6 * round * period_ns + 0.05);
+            ring_reset(4, 0.4);
+            ring_recover();
+          end
+        join
+        model.set_allowance(0);
+        wait_open();
+        if (credit_limit != 8) begin
+          fail("the credit count after both resets is not the default");
+        end
+        ring_expect(REG_ALLOWANCE);
+        ring_expect(REG_CREDITS);
+        start_grid($urandom(), 1);
+        traffic_late_percent = 3;
+        push_traffic(0, 6, 8'h00);
+        push_markers(9);
+        drain();
+        check_counters();
+      end
+    endtask
+
+    // RING REGISTERS AND PACKETS
+    task automatic test_ring();
+      logic [31:0] value;
+      logic [31:0] result;
+      logic [7:0] addresses[$];
+      logic [31:0] values[$];
+      longint allowance_limit;
+      int request;
+      bit done;
+      int singles_before[8];
+      int beats_before;
+
+      allowance_limit = 15 * frame_length - 1;
+
+      // Defaults and counters after reset
+      ring_expect(REG_ID);
+      ring_expect(REG_ENABLE);
+      ring_expect(REG_ALLOWANCE);
+      ring_expect(REG_CREDITS);
+      ring_expect(REG_SNAPSHOT);
+      check_counters();
+
+      // A status register read right behind a SNAPSHOT write gives 0 while the copy runs, else the copy
+      request = queue_packet(OP_WRITE, 0, REG_SNAPSHOT, 32'h0, 6);
+      request = queue_packet(OP_READ, 0, REG_BEATS_OUT, 32'h0, 6);
+      wait_request(request, done);
+      if (!done || !(result_data(request) inside {32'h0, beats_out})) begin
+        fail($sformatf("BEATS_OUT read during a snapshot returned %h", result_data(request)));
+      end
+      value = 1;
+      while (value[0]) begin
+        ring_read(REG_STATUS, value);
+      end
+
+      // Read and write fields
+      ring_write(REG_ENABLE, 32'hFFFF_FF5A);
+      ring_expect(REG_ENABLE);
+      ring_write(REG_ENABLE, 32'hFF);
+      ring_write(REG_ALLOWANCE, 32'hFFFF);
+      ring_expect(REG_ALLOWANCE);
+      ring_write(REG_ALLOWANCE, allowance_limit + 1);
+      ring_expect(REG_ALLOWANCE);
+      ring_write(REG_ALLOWANCE, allowance_limit);
+      ring_expect(REG_ALLOWANCE);
+      ring_write(REG_ALLOWANCE, allowance_limit - 1);
+      ring_expect(REG_ALLOWANCE);
+      ring_write(REG_ALLOWANCE, 32'h1234);
+      ring_expect(REG_ALLOWANCE);
+      ring_write(REG_ALLOWANCE, 0);
+      ring_write(REG_CREDITS, 0);
+      ring_expect(REG_CREDITS);
+      ring_write(REG_CREDITS, 32'hFFFF_FFF5);
+      ring_expect(REG_CREDITS);
+      ring_write(REG_CREDITS, 15);
+      ring_expect(REG_CREDITS);
+      ring_write(REG_CREDITS, 8);
+      ring_write(REG_ID, 32'h0);
+      ring_expect(REG_ID);
+      ring_write(REG_STATUS, 32'hFFFF_FFFF);
       ring_read(REG_STATUS, value);
-    end
-    addresses.delete();
-    for (int s = 0; s < 8; s++) addresses.push_back(REG_SINGLES + 8'(s));
-    addresses.push_back(REG_BEATS_OUT);
-    ring_read_block(addresses, values);
-    for (int s = 0; s < 8; s++) begin
-      if (values[s] < singles_before[s] || values[s] > bench_singles[s]) begin
-        fail($sformatf("SINGLES[%0d] snapshot %0d outside %0d to %0d", s, values[s], singles_before[s],
-                       bench_singles[s]));
+      if (value[31:1] != 0) begin
+        fail($sformatf("STATUS reads %h after a write", value));
       end
-    end
-    if (values[8] < beats_before || values[8] > beats_out) begin
-      fail($sformatf("BEATS_OUT snapshot %0d outside %0d to %0d", values[8], beats_before, beats_out));
-    end
-    push_markers(43);
-    drain();
-    check_counters();
-  endtask
+
+      // Unused addresses read 0, and writes to them alias nothing
+      addresses = '{8'h41, 8'h81, 8'hC1, 8'h09};
+      foreach (addresses[i]) begin
+        ring_write(addresses[i], 32'h0);
+      end
+      addresses = '{8'h42, 8'h83, 8'h06, 8'h0F, 8'h33, 8'h3F, 8'h40, 8'h7F, 8'h80, 8'hFF};
+      foreach (addresses[i]) begin
+        ring_write(addresses[i], 32'h0000_0003);
+      end
+      addresses = '{8'h06, 8'h07, 8'h08, 8'h0F, 8'h33, 8'h34, 8'h3F, 8'h40, 8'h41, 8'h81, 8'hC1, 8'hFF};
+      ring_read_block(addresses, values);
+      foreach (values[i]) begin
+        if (values[i] != 0) begin
+          fail($sformatf("unused address %h reads %h", addresses[i], values[i]));
+        end
+      end
+      ring_expect(REG_ENABLE);
+      ring_expect(REG_ALLOWANCE);
+      ring_expect(REG_CREDITS);
+
+      // Hop counts: a node that does not act passes the packet on with one hop less
+      ring_access(OP_WRITE, 1, REG_ENABLE, 32'h0, result);
+      ring_access(OP_WRITE, 6'd63, REG_ENABLE, 32'h0, result);
+      ring_access(OP_READ, 2, REG_ID, 32'hDEAD_BEEF, result);
+      if (result != 32'hDEAD_BEEF) begin
+        fail("a read for another node had its data replaced");
+      end
+      ring_access(OP_NOP, 0, REG_ENABLE, 32'h0, result);
+      ring_access(OP_DONE, 0, REG_ENABLE, 32'h0, result);
+      ring_expect(REG_ENABLE);
+
+      // A run of fewer than six bytes changes no register, and the next packet is whole
+      request = queue_packet(OP_WRITE, 0, REG_ENABLE, 32'h0, 3);
+      queue_gap(2);
+      request = queue_packet(OP_WRITE, 0, REG_CREDITS, 32'h1, 5);
+      queue_gap(1);
+      ring_expect(REG_ENABLE);
+      ring_expect(REG_CREDITS);
+
+      // Back-to-back packets with no idle cycle between them
+      addresses.delete();
+      for (int i = 0; i < 4; i++) begin
+        addresses.push_back(REG_ID);
+        addresses.push_back(REG_ENABLE);
+        addresses.push_back(REG_CREDITS);
+      end
+      ring_read_block(addresses, values);
+      foreach (values[i]) begin
+        logic [31:0] expected;
+        void'(shadow_known(addresses[i], expected));
+        if (values[i] != expected) begin
+          fail($sformatf("back-to-back read of %h returned %h", addresses[i], values[i]));
+        end
+      end
+
+      // Counters against the bench's own counts, quiet and in mid-traffic
+      traffic_late_percent = 4;
+      traffic_carry_percent = 15;
+      traffic_duplicate_percent = 10;
+      traffic_idle_percent = 3;
+      set_rates(50, 100);
+      credit_mode = 0;
+      start_grid($urandom(), 1);
+      push_traffic(0, 12, 8'h00);
+      push_markers(15);
+      drain();
+      check_counters();
+
+      push_traffic(16, 40, 8'h00);
+      wait_cycles(600);
+      for (int s = 0; s < 8; s++) begin
+        singles_before[s] = stream_seen[s];
+      end
+      beats_before = beats_out;
+      ring_write(REG_SNAPSHOT, 0);
+      ring_write(REG_SNAPSHOT, 0);
+      value = 1;
+      while (value[0]) begin
+        ring_read(REG_STATUS, value);
+      end
+      addresses.delete();
+      for (int s = 0; s < 8; s++) addresses.push_back(REG_SINGLES + 8'(s));
+      addresses.push_back(REG_BEATS_OUT);
+      ring_read_block(addresses, values);
+      for (int s = 0; s < 8; s++) begin
+        if (values[s] < singles_before[s] || values[s] > bench_singles[s]) begin
+          fail($sformatf("SINGLES[%0d] snapshot %0d outside %0d to %0d", s, values[s], singles_before[s],
+                         bench_singles[s]));
+        end
+      end
+      if (values[8] < beats_before || values[8] > beats_out) begin
+        fail($sformatf("BEATS_OUT snapshot %0d outside %0d to %0d", values[8], beats_before, beats_out));
+      end
+      push_markers(43);
+      drain();
+      check_counters();
+    endtask
+
+  endclass
 
   // MAIN
+  bench_sequences sequences;
+
   initial begin
     failed = 0;
     started = 0;
@@ -2277,7 +2501,6 @@ module helston_smt_tb;
     ports_open = 0;
     open_cycle = 0;
     closing = 0;
-    resets_done = 0;
     next_id = 1;
     idle_id = 0;
     last_transfer_cycle = 0;
@@ -2287,19 +2510,21 @@ module helston_smt_tb;
     credit_limit = 8;
     credit_edge = -1;
     credit_is_extra = 0;
-    max_outstanding = 0;
     last_beat_cycle = 0;
     frame_open = 0;
     frame_first_cycle = 0;
+    held_beat_valid = 0;
+    held_data = 0;
+    held_keep = 0;
+    held_carried = 0;
+    held_late = 0;
+    held_frame_end = 0;
     next_request = 0;
     ring_reset_active = 1;
     ring_reset_cycle = 0;
     ring_release_cycle = 0;
-    ring_bytes_seen = 0;
-    traffic_late_percent = 0;
-    traffic_carry_percent = 0;
-    traffic_duplicate_percent = 0;
-    traffic_idle_percent = 0;
+    late_beats_full = 0;
+    late_beats_partial = 0;
     prev_in_ready = 0;
     prev_in_phase = 0;
     prev_out_valid = 0;
@@ -2317,7 +2542,6 @@ module helston_smt_tb;
       ring_history[i].expect_value = 0;
       ring_history[i].expect_mask = 0;
       offer_rate[i] = 100;
-      offer_id[i] = 0;
       transferred[i] = 0;
       stream_quiet[i] = 0;
       last_late_id[i] = 0;
@@ -2338,8 +2562,9 @@ module helston_smt_tb;
     trace = $test$plusargs("trace");
     started = 1;
 
-    bring_up();
-    run_test();
+    sequences = new();
+    sequences.bring_up();
+    sequences.run_test();
     if (!failed) begin
       $display("BENCH PASS");
     end
