@@ -135,7 +135,7 @@ Second round
      - serious
      - A lane's watermark never moves backwards and never lies before the floor F, the end of the newest
        closed frame.
-     - bench run enable; message model
+     - bench run enable (failing, see M1); message model
    * - C5
      - rst_n alone returned the clk_core copies of the configuration to their defaults while the ring
        still read back the programmed values.

@@ -95,8 +95,8 @@ the bench as it stands, ten runs end with BENCH PASS at widths 4, 5 and 8, each 
 width 4. The figures are egress_events_per_kcycle 1000 and close_to_beat_cycles 30.
 
 The run enable fails. Once a stream is disabled in traffic, frames stop closing at the end of that
-stream's last watermark, since its lane sends no entry after the change and frame control keeps counting
-it. The specification leaves a disabled stream out of the close condition once its earlier singles have
+stream's last watermark, and frame control keeps counting it. The cause is not confirmed: the lane's
+RTL has an entry for the change, so the entry may be held back by its credits or lost on the way. The specification leaves a disabled stream out of the close condition once its earlier singles have
 reached the banks (Helston-SMT specification, Enabling and disabling streams), so the bench holds to
 that. The failure shows for most seeds and at widths 5 and 8 as well.
 
