@@ -71,6 +71,12 @@ type
     entries: array [0..LANE_QUEUE-1] of Entry;
   end;
 
+  Write: record
+    stream: Stream;
+    frame: Offset;
+    index: Index;
+  end;
+
 var
   divide: boolean;          -- the next clk_core edge is a clk_div2 edge
   enable: array [Stream] of boolean;
@@ -80,6 +86,9 @@ var
   creditReturn: array [Stream] of 0..2;
   bankTurn: array [Bank] of Stream;
   lateTurn: Stream;
+  held: array [Bank] of Write;      -- crossbar grant and head registers
+  staged: array [Bank] of Write;    -- bank write registers
+  lateHeld: boolean;                -- late write on its way to the late queue
 
   gridSet: boolean;
   firstKey: array [Stream] of Tick;
@@ -147,6 +156,18 @@ begin
       end;
     end;
   end;
+  for b: Bank do
+    if !isundefined(held[b].stream) then
+      if held[b].stream = s & held[b].frame = frame then
+        return true;
+      end;
+    end;
+    if !isundefined(staged[b].stream) then
+      if staged[b].stream = s & staged[b].frame = frame then
+        return true;
+      end;
+    end;
+  end;
   return false;
 end;
 
@@ -181,7 +202,7 @@ begin
 end;
 
 procedure TakeEntry(s: Stream; entry: Entry);
-var slot: Slot;
+var bank: Bank;
 begin
   if entry.kind = FIRST_KEY then
     if gridSet then
@@ -196,25 +217,52 @@ begin
 
   switch entry.kind
   case WRITE, CARRY:
-    slot := WrapSlot(entry.frame);
-    if slot < closed then
-      error "write into a closed frame";
-    end;
-    if entry.frame != slot then
-      error "single written to another frame's slot";
-    end;
-    if entry.index != controlFill[slot][s] then
-      error "bank word overwritten or skipped";
-    end;
-    controlFill[slot][s] := controlFill[slot][s] + 1;
+    bank := BankOf(s, entry.index);
+    held[bank].stream := s;
+    held[bank].frame := entry.frame;
+    held[bank].index := entry.index;
+  case LATE:
+    lateHeld := true;
   end;
   TakeMark(s, entry.mark);
+end;
+
+-- BANK WRITES
+-- A granted write moves from the crossbar registers into the bank's write register at the next
+-- edge, where frame control's fill count takes it too, and into the SRAM at the edge after. The
+-- mask of a chunk read comes from the fill count after the edge before the read, so it counts
+-- exactly the writes that are in the SRAM by the edge of the read.
+
+procedure StageWrite(write: Write; oldClosed: Closed);
+var slot: Slot;
+begin
+  slot := WrapSlot(write.frame);
+
+  -- A write for a closed frame or another frame's slot is reported as it reaches the SRAM.
+  if write.frame = slot & slot >= oldClosed then
+    if write.index != controlFill[slot][write.stream] then
+      error "bank word overwritten or skipped";
+    end;
+    controlFill[slot][write.stream] := controlFill[slot][write.stream] + 1;
+  end;
+end;
+
+procedure WriteBank(write: Write; oldClosed: Closed);
+var slot: Slot;
+begin
+  slot := WrapSlot(write.frame);
+  if slot < oldClosed then
+    error "write into a closed frame";
+  end;
+  if write.frame != slot then
+    error "single written to another frame's slot";
+  end;
 end;
 
 -- WRITE CROSSBAR
 -- The head of each queue asks for its bank, the late queue, or nothing. Each bank and the late
 -- queue grant one lane a cycle, round robin. The six lanes that are not modelled may hold every
--- bank for any number of cycles.
+-- bank for any number of cycles. No late single is granted while a late write is on its way.
 
 function Wants(s: Stream): 0..CHUNK+1;
 begin
@@ -243,6 +291,9 @@ begin
     return true;
   end;
   if busy & want < CHUNK then
+    return false;
+  end;
+  if want = CHUNK & lateHeld then
     return false;
   end;
   if want = CHUNK then
@@ -500,6 +551,15 @@ begin
   end;
 end;
 
+procedure ShiftWrite(var write: Write);
+begin
+  if !isundefined(write.stream) then
+    if write.frame > -2 then
+      write.frame := write.frame - 1;
+    end;
+  end;
+end;
+
 procedure ShiftEntry(var entry: Entry);
 begin
   ShiftTick(entry.mark);
@@ -535,6 +595,10 @@ begin
     end;
     lanes[s].fill := lane;
     lanes[s].lag := lanes[s].lag + 1;
+  end;
+  for b: Bank do
+    ShiftWrite(held[b]);
+    ShiftWrite(staged[b]);
   end;
   for slot: Slot do
     control[slot] := controlFill[WrapSlot(slot + 1)];
@@ -581,6 +645,9 @@ startstate "reset"
     bankTurn[b] := 0;
   end;
   lateTurn := 0;
+  undefine held;
+  undefine staged;
+  lateHeld := false;
   gridSet := false;
   for slot: Slot do
     for s: Stream do
@@ -629,6 +696,20 @@ begin
   for s: Stream do
     grant[s] := Granted(s, busy);
   end;
+
+  -- SRAM writes and bank write registers
+  for b: Bank do
+    if !isundefined(staged[b].stream) then
+      WriteBank(staged[b], oldClosed);
+    end;
+    staged[b] := held[b];
+    if !isundefined(staged[b].stream) then
+      StageWrite(staged[b], oldClosed);
+    end;
+  end;
+  undefine held;
+  lateHeld := false;
+
   for s: Stream do
     popped[s] := 0;
     if grant[s] then
@@ -683,8 +764,10 @@ begin
   end;
 
   -- reads of R, one stream a cycle, then the release
+  -- The first read may start at the edge that closes R, since the read request takes the close
+  -- directly.
   if !reading then
-    if oldClosed > 0 & leafCredits > 0 then
+    if closed > 0 & leafCredits > 0 then
       if frameRead then
         error "frame read twice";
       end;
@@ -750,17 +833,35 @@ begin
     gridSet := true;
   end;
 
+  -- The late write on its way stalls only a late head at the next edge, so the flag is cleared
+  -- when no queue has one, to keep it out of the state.
+  if !exists s: Stream do queues[s].count > 0 & queues[s].entries[0].kind = LATE end then
+    lateHeld := false;
+  end;
+
   if release then
     Release();
   end;
 end;
 
 -- The streams drive their inputs at clk_div2 edges, and the tree returns leaf credits at the
--- clk_core edges between.
+-- clk_core edges between. An input that the lane can't take and a busy input with no write head
+-- give the same state as none, so those rules are left out to save firings.
+
+function Offered(s: Stream; input: Input): boolean;
+begin
+  return input = 0 | (enable[s] & lanes[s].buffered < INPUT_BUFFER);
+end;
+
+function Contended(busy: boolean): boolean;
+begin
+  return !busy | exists s: Stream do Wants(s) < CHUNK end;
+end;
 
 ruleset input0: Input; input1: Input; busy: boolean do
 rule "clk_div2 edge"
-  divide & SingleInput(input0) <= singlesLeft[0] & SingleInput(input1) <= singlesLeft[1]
+  divide & SingleInput(input0) <= singlesLeft[0] & SingleInput(input1) <= singlesLeft[1] &
+  Offered(0, input0) & Offered(1, input1) & Contended(busy)
 ==>
 begin
   Edge(true, input0, input1, false, busy);
@@ -770,7 +871,7 @@ end;
 
 ruleset tree: boolean; busy: boolean do
 rule "clk_core edge"
-  !divide & (!tree | leafCredits < LEAF_CREDITS)
+  !divide & (!tree | leafCredits < LEAF_CREDITS) & Contended(busy)
 ==>
 begin
   Edge(false, 0, 0, tree, busy);
@@ -810,6 +911,17 @@ cover "watermark entry queued behind a write"
 
 cover "late single on the way"
   queues[0].count > 0 & queues[0].entries[0].kind = LATE;
+
+cover "late head held by the late write on its way"
+  lateHeld;
+
+cover "every watermark past a frame that still has a write in a bank write register"
+  gridSet & closed < SLOTS &
+  (exists b: Bank do !isundefined(staged[b].stream) & staged[b].frame = closed end) &
+  forall s: Stream do !enable[s] | controlMark[s] >= (closed + 1) * FRAME end;
+
+cover "frame closes with a write for the next frame in the crossbar registers"
+  justClosed & exists b: Bank do !isundefined(held[b].stream) & held[b].frame = closed end;
 
 cover "chunk at the window end full, so its next single is dropped"
   lanes[0].started & lanes[0].fill[WrapSlot(SLOTS - 1 - lanes[0].lag)] = CHUNK;

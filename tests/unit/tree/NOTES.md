@@ -160,9 +160,10 @@ go freely while no frame is waiting.
 
 - Writes are registered beside the macro and written one cycle later. A write may be issued when
   `late_full` is low.
-- `late_full` is a register, high when 63 or more of the 64 entries are taken, counting the write
-  of the current cycle. A writer that registers its request one cycle after seeing `late_full` low
-  therefore still has room for it.
+- `late_full` is a register, high in a cycle when all 64 entries are taken, counting the writes
+  presented up to the cycle before and the reads taken by the start of that cycle. A writer that
+  decides a write in a cycle with `late_full` low and no write of its own presented, and presents
+  it in the next cycle, therefore still has room for it.
 - The write pointer seen by the read side is published one cycle after the macro write, so a read
   never depends on the macro's write-to-read time across its two ports.
 - `late_empty` is a clk_div4 register, computed at each edge from the published write pointer and
