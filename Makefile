@@ -35,6 +35,20 @@ unit-timing:
 -include verif/verif.mk
 -include scripts/checks.mk
 
+# SIGN-OFF
+# The flow to GDS from the committed files, the sign-off command in both modes with its figures recorded in
+# runs/signoff.csv, and the project's own checks on the final database. Every step runs, and the target fails after
+# the last one if any step failed.
+SIGNOFF_CORES ?= 8
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/eco.spef || status=1; \
+	$(MAKE) check-scan SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) check-fourstate || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 ci: check-function legalize check-floorplan check-early
 

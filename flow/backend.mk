@@ -2,12 +2,16 @@
 # Clock tree, routing, ECO and the final views, each from the previous stage's database and with the same content
 # stamps as the stages before them.
 $(eval $(call flow_stamp,cts,$(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,global_route,$(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/global_route.odb flow/detail_route.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/detail_route.odb flow/eco.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,global_route,$(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,route_hold,$(FLOW_BUILD)/global_route.odb flow/route_hold.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/detail_route.odb flow/eco.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/eco.odb flow/finish.tcl scripts/merge_gds.py $(FLOW_SETTINGS)))
 
-BACKEND_STAGES := cts global_route detail_route eco
+BACKEND_STAGES := cts global_route route_hold detail_route eco
+
+# The hold stage is the one session at the fast corner.
+$(FLOW_BUILD)/route_hold.odb: export FLOW_CORNER = FF
 
 .PHONY: $(BACKEND_STAGES) final
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage).odb))

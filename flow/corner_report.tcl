@@ -3,19 +3,8 @@
 # gate at the fast one too.
 set corner $::env(FLOW_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set config_text [read [open flow/config.mk]]
-regexp -line {^export ASAP7_USE_VT\s*=\s*(.*)$} $config_text -> vt_list
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
-source $platform_dir/liberty_suppressions.tcl
-foreach vt $vt_list {
-  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+source flow/libraries.tcl
 
 read_db $::env(FLOW_DATABASE)
 source $platform_dir/setRC.tcl

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $flow_build/global_route.odb
+read_db $flow_build/route_hold.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 check_constraints func
@@ -7,7 +7,11 @@ set_propagated_clock [all_clocks]
 file mkdir $flow_build/reports
 
 if {![grt::have_routes]} {
-  utl::error FLW 90 "global_route.odb holds no global routes"
+  utl::error FLW 90 "route_hold.odb holds no global routes"
+}
+set overflow_gcells [congested_gcells $flow_build/reports/route_hold_congestion.rpt]
+if {$overflow_gcells} {
+  utl::error FLW 98 "$overflow_gcells gcells overflowed at global routing, see reports/route_hold_congestion.rpt"
 }
 
 # DETAILED ROUTE

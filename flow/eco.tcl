@@ -3,9 +3,11 @@ read_db $flow_build/detail_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 check_constraints func
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_propagated_clock [all_clocks]
 file mkdir $flow_build/reports
 set block [ord::get_db_block]
+source flow/routing_layers.tcl
 
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -verbose
+repair_setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 

@@ -11,7 +11,7 @@ ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/helston_smt/base
 
 OPENROAD_STAGE = openroad -exit -no_init -threads $(FLOW_THREADS)
-FLOW_SETTINGS := flow/common.tcl flow/config.mk $(wildcard constraints/*.sdc)
+FLOW_SETTINGS := flow/common.tcl flow/libraries.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
 # CONTENT STAMPS
 # A stage's stamp lists the checksums of its inputs and is rewritten only when one of them changes, so a stage runs

@@ -3,24 +3,25 @@ read_db $flow_build/cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 check_constraints func
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers {M6 M7}
 file mkdir $flow_build/reports
 
-# ROUTING LAYERS
-# Clock nets above the leaves, the trunk among them, take M6 and M7 as at clock tree synthesis. M2 loses half its
-# capacity to pin access under the M1 and M2 rails, and M3 a third, so that detailed routing finds room at the
-# pins. The upper layers keep the platform's 0.25.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.25
+source flow/routing_layers.tcl
 
 # GLOBAL ROUTE
-# Without -allow_congestion the router stops with an error when overflow remains after its iterations.
+# With overflow left after its iterations, the router would drop the trunk's non-default rule net by net and
+# start again, for an hour a round. The stage keeps the routes and lists the overflowed gcells instead, and
+# detailed routing refuses a database that has any.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/global_route_congestion.rpt \
-  -verbose
+file delete -force $flow_build/reports/global_route_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $flow_build/reports/global_route_congestion.rpt -verbose
+set overflow_gcells [congested_gcells $flow_build/reports/global_route_congestion.rpt]
+if {$overflow_gcells} {
+  utl::warn FLW 93 "$overflow_gcells gcells overflowed after global routing, see reports/global_route_congestion.rpt"
+}
 
 # REPAIR ON ROUTED WIRES
 # Each repair moves cells, so the nets that legalization touches are routed again incrementally.
@@ -32,15 +33,20 @@ report_tns
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/reports/global_route_repair_design.rpt
+file delete -force $flow_build/reports/global_route_repair_design.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_build/reports/global_route_repair_design.rpt
 
 # Setup repair works on the worst 5% of the failing endpoints, as after the tree.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 5 -verbose
+repair_setup -repair_tns 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/reports/global_route_repair_timing.rpt
+file delete -force $flow_build/reports/global_route_repair_timing.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_build/reports/global_route_repair_timing.rpt
+utl::info FLW 94 "[congested_gcells $flow_build/reports/global_route_repair_timing.rpt] gcells overflowed after repair"
 
 # ANTENNAS
 # The ASAP7 technology LEF carries no antenna rules, so the check is expected to be clean. A violation found here

@@ -29,21 +29,9 @@ foreach file [list $check_database $check_sdc] {
 }
 
 # LIBERTY OF THE CORNER
-# The flavours are the ones that synthesis was given. The register files have a typical view only, which the SDC
-# derates at every corner.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set config_text [read [open flow/config.mk]]
-regexp -line {^export ASAP7_USE_VT\s*=\s*(.*)$} $config_text -> vt_list
-source $platform_dir/liberty_suppressions.tcl
-foreach vt $vt_list {
-  foreach name [list AO_${vt}_${check_corner}_nldm_211120.lib.gz INVBUF_${vt}_${check_corner}_nldm_220122.lib.gz \
-                     OA_${vt}_${check_corner}_nldm_211120.lib.gz SIMPLE_${vt}_${check_corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${check_corner}_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+set corner $check_corner
+source flow/libraries.tcl
 
 # DATABASE AND CONSTRAINTS
 read_db $check_database
