@@ -30,26 +30,41 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set scan_flop_area_master SDFHx1_ASAP7_75t_R
 
-# The threshold flavours are the ones that synthesis was given, RVT first.
-set config_text [read [open flow/config.mk]]
-regexp -line {^export ASAP7_USE_VT\s*=\s*(.*)$} $config_text -> vt_list
-set vt_tags [lmap vt $vt_list { string range $vt 0 end-2 }]
-
-source $platform_dir/liberty_suppressions.tcl
-
-# Slow corner only, where the targets hold.
-foreach vt $vt_list {
-  foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                     OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                     SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
-  }
+# The slow corner, where the targets hold, unless a stage names another. One corner a session: with two loaded, a
+# divided clock would take the slow corner's latency up to its gate at the fast one too.
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
 }
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+source flow/libraries.tcl
+set vt_tags [lmap vt $vt_list { string range $vt 0 end-2 }]
 
 # Synchronizer first stages, which no scan chain may end on.
 set sync_first_stage_pattern {*sync*first_stage*}
+
+# SETUP REPAIR
+# A stage that changes cells holds SLVT back once its database is read, and setup repair alone opens SLVT logic,
+# so that the share stays on the failing paths. Registers, latches and clock gates never take SLVT, and hold and
+# electrical repair keep to RVT and LVT.
+proc repair_setup {args} {
+  set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+  unset_dont_use $slvt_cells
+  set_dont_use [get_lib_cells {*/DFF*_SL */SDF*_SL */DHL*_SL */DLL*_SL */ICG*_SL}]
+  repair_timing -setup {*}$args
+  set_dont_use $slvt_cells
+}
+
+# GLOBAL ROUTE OVERFLOW
+# The router writes one entry for each overflowed gcell into its congestion report, and no report without any.
+proc congested_gcells {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
 
 # STAGE CHECKS
 # Any STA warning while the mode's SDC is read (a name that matches nothing, an empty list) stops the stage, and so

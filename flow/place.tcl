@@ -2,17 +2,265 @@ source flow/common.tcl
 read_db $flow_build/scan_swap.odb
 source $platform_dir/setRC.tcl
 check_constraints func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ROUTING LAYERS
 # Signals stay on M2 to M7, clocks on M4 to M7, for the placer's congestion estimate as for routing later.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
+# UNITS
+# Registers keep their RTL names, and the synthesized logic is anonymous. Each piece of logic joins the unit of the
+# nearest register that it feeds, and logic that feeds no register joins the unit that drives it. The banks, the
+# late queue and the clock and reset unit join none.
+set unit_patterns {
+  {^gen_lane\\?\[(\d)\\?\]\.}                      lane
+  {^gen_lane_reset\\?\[(\d)\\?\]\.}                lane
+  {^u_clock_reset\.gen_div2_gate\\?\[(\d)\\?\]\.}  lane
+  {^u_crossbar(?:_reset)?\.}                       crossbar
+  {^u_sorter(?:_reset)?\.}                         sorter
+  {^gen_tree_half_reset\\?\[0\\?\]\.}              tree_west
+  {^u_merge_tree\.gen_leaf\\?\[[0-3]\\?\]\.}       tree_west
+  {^u_merge_tree\.gen_pair\\?\[[01]\\?\]\.}        tree_west
+  {^u_merge_tree\.gen_half\\?\[0\\?\]\.}           tree_west
+  {^gen_tree_half_reset\\?\[1\\?\]\.}              tree_east
+  {^u_merge_tree\.gen_leaf\\?\[[4-7]\\?\]\.}       tree_east
+  {^u_merge_tree\.gen_pair\\?\[[23]\\?\]\.}        tree_east
+  {^u_merge_tree\.gen_half\\?\[1\\?\]\.}           tree_east
+  {^u_merge_tree\.}                                egress
+  {^u_tree_root_reset\.}                           egress
+  {^u_egress(?:_reset|_port_hold)?\.}              egress
+  {^u_clock_reset\.u_div4_egress_gate\.}           egress
+  {^u_frame_control(?:_reset)?\.}                  frame_control
+  {^u_ring_bridge(?:_reset)?\.}                    ring_bridge
+  {^u_ring_node\.}                                 ring_bridge
+  {^gen_bank(?:_reset)?\\?\[\d\\?\]\.}             {}
+  {^u_late_queue(?:_reset)?\.}                     {}
+  {^u_clock_reset\.}                               {}
+}
+
+set unit [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  foreach {pattern name} $unit_patterns {
+    if {[regexp $pattern [$inst getName] -> index]} {
+      if {$name eq "lane"} {
+        append name _$index
+      }
+      dict set unit $inst $name
+      lappend queue $inst
+      break
+    }
+  }
+}
+
+set visited [dict create]
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set inst [lindex $queue $head]
+  set name [dict get $unit $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    if {[$net getSigType] ni {SIGNAL RESET}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver [$driver getInst]
+    set master [$driver getMaster]
+    if {[dict exists $unit $driver] || [$driver isFixed] || [$master isSequential] || [$master isBlock]} continue
+    dict set unit $driver $name
+    lappend queue $driver
+  }
+}
+
+set visited [dict create]
+set queue [dict keys $unit]
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set inst [lindex $queue $head]
+  set name [dict get $unit $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    if {[$net getSigType] ni {SIGNAL RESET}} continue
+    foreach load [$net getITerms] {
+      set load [$load getInst]
+      if {[dict exists $unit $load] || [$load isFixed] || [[$load getMaster] isBlock]} continue
+      dict set unit $load $name
+      lappend queue $load
+    }
+  }
+}
+
+# The placer counts about one site more for each cell than its master's area, and so do the box sizes.
+set row_site [[lindex [$block getRows] 0] getSite]
+set members [dict create]
+set unit_area [dict create]
+dict for {inst name} $unit {
+  if {$name eq ""} continue
+  set master [$inst getMaster]
+  dict lappend members $name $inst
+  dict incr unit_area $name [expr {([$master getWidth] + [$row_site getWidth]) * [$master getHeight]}]
+}
+dict for {name area} $unit_area {
+  dict set unit_area $name [expr {double($area) / $dbu / $dbu}]
+}
+
+# UNIT BOXES
+# Boxes follow the floorplan. The lanes stand in columns under their pins along the south edge, and the crossbar
+# lies between the two middle columns and the bank row, so those two lanes also take the strips beside the row. The
+# sorter lies north of the row with the root and egress above it at the centre of the north edge. Frame control
+# lies above the western lanes and the ring bridge above the eastern ones, next to the ring pins, and each half of
+# the merge tree takes the rest of its side. Every box but the trees' is sized from its unit's cell area at the
+# region density. The banks, the late queue and the resets keep the channels and the rows beside the bank row.
+set region_density 0.57
+set lane_offset 6.0
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set row_x0 $core_x1
+set row_y0 $core_y1
+set row_x1 $core_x0
+set row_y1 $core_y0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row_x0 [expr {min($row_x0, double([$box xMin]) / $dbu - $macro_halo)}]
+  set row_y0 [expr {min($row_y0, double([$box yMin]) / $dbu - $macro_halo)}]
+  set row_x1 [expr {max($row_x1, double([$box xMax]) / $dbu + $macro_halo)}]
+  set row_y1 [expr {max($row_y1, double([$box yMax]) / $dbu + $macro_halo)}]
+}
+set site_width [expr {double([$row_site getWidth]) / $dbu}]
+set row_height [expr {double([$row_site getHeight]) / $dbu}]
+set row_x0 [expr {$core_x0 + floor(($row_x0 - $core_x0) / $site_width + 1e-6) * $site_width}]
+set row_y0 [expr {$core_y0 + floor(($row_y0 - $core_y0) / $row_height + 1e-6) * $row_height}]
+set row_x1 [expr {$core_x0 + ceil(($row_x1 - $core_x0) / $site_width - 1e-6) * $site_width}]
+set row_y1 [expr {$core_y0 + ceil(($row_y1 - $core_y0) / $row_height - 1e-6) * $row_height}]
+
+proc box_area {name} {
+  global unit_area region_density
+  expr {[dict get $unit_area $name] / $region_density}
+}
+
+# Lanes and crossbar
+set boxes [dict create]
+set column [expr {($core_x1 - $core_x0) / 8}]
+set crossbar_y0 [expr {$row_y0 - [box_area crossbar] / ($row_x1 - $row_x0)}]
+dict set boxes crossbar [list [list $row_x0 $crossbar_y0 $row_x1 $row_y0]]
+set lane_x0 {}
+set lane_top {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x0 [expr {$core_x0 + $lane * $column}]
+  set x1 [expr {$x0 + $column}]
+  switch $lane {
+    2 { set x1 [expr {$x1 - $lane_offset}] }
+    3 { set x0 [expr {$x0 - $lane_offset}] }
+    4 { set x1 [expr {$x1 + $lane_offset}] }
+    5 { set x0 [expr {$x0 + $lane_offset}] }
+  }
+  lappend lane_x0 $x0
+  set name lane_$lane
+  if {$lane in {3 4}} {
+    set flank_x0 [expr {$lane == 3 ? $x0 : $row_x1}]
+    set flank_x1 [expr {$lane == 3 ? $row_x0 : $x1}]
+    set rest [expr {[box_area $name] - ($x1 - $x0) * ($crossbar_y0 - $core_y0)}]
+    set y1 [expr {$crossbar_y0 + $rest / ($flank_x1 - $flank_x0)}]
+    dict set boxes $name [list [list $x0 $core_y0 $x1 $crossbar_y0] [list $flank_x0 $crossbar_y0 $flank_x1 $y1]]
+  } else {
+    set y1 [expr {$core_y0 + [box_area $name] / ($x1 - $x0)}]
+    dict set boxes $name [list [list $x0 $core_y0 $x1 $y1]]
+  }
+  lappend lane_top $y1
+}
+lappend lane_x0 $core_x1
+
+# Sorter, root and egress
+set center_x [expr {($core_x0 + $core_x1) / 2}]
+set center_width [expr {([box_area sorter] + [box_area egress]) / ($core_y1 - $row_y1)}]
+set center_x0 [expr {$center_x - $center_width / 2}]
+set center_x1 [expr {$center_x + $center_width / 2}]
+set sorter_y1 [expr {$row_y1 + [box_area sorter] / $center_width}]
+dict set boxes sorter [list [list $center_x0 $row_y1 $center_x1 $sorter_y1]]
+dict set boxes egress [list [list $center_x0 $sorter_y1 $center_x1 $core_y1]]
+
+# Frame control and ring bridge, then the tree halves
+set outer_top [expr {max([lindex $lane_top 0], [lindex $lane_top 1])}]
+set inner_top [lindex $lane_top 2]
+set inner_x0 [lindex $lane_x0 2]
+set inner_x1 [lindex $lane_x0 3]
+set rest [expr {[box_area frame_control] - ($inner_x1 - $inner_x0) * ($row_y1 - $inner_top)}]
+set side_x [expr {$inner_x0 - $rest / ($row_y1 - $outer_top)}]
+dict set boxes frame_control [list [list $side_x $outer_top $inner_x0 $row_y1] \
+  [list $inner_x0 $inner_top $inner_x1 $row_y1]]
+dict set boxes tree_west [list [list $core_x0 $row_y1 $center_x0 $core_y1] [list $core_x0 $outer_top $side_x $row_y1]]
+
+set outer_top [expr {max([lindex $lane_top 6], [lindex $lane_top 7])}]
+set inner_top [lindex $lane_top 5]
+set inner_x0 [lindex $lane_x0 5]
+set inner_x1 [lindex $lane_x0 6]
+set rest [expr {[box_area ring_bridge] - ($inner_x1 - $inner_x0) * ($row_y1 - $inner_top)}]
+set side_x [expr {$inner_x1 + $rest / ($row_y1 - $outer_top)}]
+dict set boxes ring_bridge [list [list $inner_x0 $inner_top $inner_x1 $row_y1] \
+  [list $inner_x1 $outer_top $side_x $row_y1]]
+dict set boxes tree_east [list [list $center_x1 $row_y1 $core_x1 $core_y1] [list $side_x $outer_top $core_x1 $row_y1]]
+
+# SEED PLACEMENT
+# Every cell of a unit starts at a random point of its unit's boxes, and the cells of no unit start in the bank
+# row's band. The boxes are not made regions: the placer and the legalizer both keep every cell outside a group
+# out of every dbRegion, whatever the region's type, so fences would also push out the repair buffers and the
+# scan enable tree of later stages. Global placement starts from these positions and may move any cell.
+expr {srand(1)}
+proc seed_cell {inst box_list} {
+  global dbu
+  set total 0.0
+  foreach box $box_list {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set pick [expr {rand() * $total}]
+  foreach box $box_list {
+    lassign $box x0 y0 x1 y1
+    set pick [expr {$pick - ($x1 - $x0) * ($y1 - $y0)}]
+    if {$pick <= 0} break
+  }
+  set master [$inst getMaster]
+  set x [expr {round(($x0 + rand() * ($x1 - $x0)) * $dbu) - [$master getWidth] / 2}]
+  set y [expr {round(($y0 + rand() * ($y1 - $y0)) * $dbu) - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+dict for {name box_list} $boxes {
+  set box_area 0.0
+  foreach box $box_list {
+    lassign $box x0 y0 x1 y1
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+    utl::info FLW 50 [format "%s: box %.2f %.2f %.2f %.2f" $name $x0 $y0 $x1 $y1]
+  }
+  foreach inst [dict get $members $name] {
+    seed_cell $inst $box_list
+  }
+  set fill [expr {[dict get $unit_area $name] / $box_area}]
+  utl::info FLW 51 [format "%s: %d cells, %.1f um2 in %.1f um2 (%.1f%%)" $name \
+    [llength [dict get $members $name]] [dict get $unit_area $name] $box_area [expr {100 * $fill}]]
+}
+set free_box [list [list [expr {$row_x0 - 20.0}] $row_y0 [expr {$row_x1 + 20.0}] $row_y1]]
+dict for {inst name} $unit {
+  if {$name eq ""} {
+    seed_cell $inst $free_box
+  }
+}
+
 # GLOBAL PLACEMENT
-# Routability-driven. The density leaves room for the buffers and hold cells that repair and the tree add later. The
-# placement is not timing-driven: with the synthesis buffers removed, the placer's own repair had not finished after
-# 20 minutes on the full netlist. Repair at detailed placement builds the fanout trees on real positions instead.
-global_placement -density 0.60 -routability_driven
+# Routability-driven, at the density of the plain placement, from the seed positions.
+global_placement -density 0.60 -routability_driven -skip_initial_place
 
 # CHECKS
 check_macros
