@@ -146,7 +146,8 @@ control leaves it out of the close condition. Its lane keeps W at the latest of 
 stream is enabled its watermark already lies at or after the end of the newest closed frame. The lane
 takes an ENABLE change only at its second clk_div2 edge, so its W has taken a floor sampled with the change
 before its first decision. A single it then sends for a closed frame is late, and the stream takes part in
-the next close.
+the next close. The lanes sample ENABLE from frame control's own register of it, never from the ring
+bridge, so that frame control never sees a change later than the lanes do.
 
 Frame control counts a stream in the close condition while its ENABLE bit is set, and also while the
 last entry that its lane delivered was sent with the stream enabled. A stream that is disabled therefore
@@ -174,7 +175,7 @@ write_crossbar         clk_core         lane s, chunk index i to bank (s + i) mo
 frame_bank x C         clk_core         fakeregfile_128x64 with its write, address and read-data
                                         registers
 frame_control          clk_core         watermarks, frame close, eight reads per frame, fill counts,
-                                        release, start key and floor to the lanes
+                                        release, start key, floor and ENABLE to the lanes
 bitonic_sorter         clk_core         8 inputs, input registers, 28 key compares, 6
                                         compare-exchange stages on lane tags, four cycles
 leaf_buffer x8         clk_core         two halves of C sorted events (ping-pong)
@@ -409,7 +410,8 @@ in clk_core and starts a fixed sequence:
    cycle after rst_n is sampled high, once those 16 cycles are complete, and the units leave reset two
    cycles after that.
 4. The ports stay held until the ring bridge has captured a full configuration after the reset. The egress
-   credit counter is then loaded with the configured credit count, and the ports open.
+   credit counter is then loaded with the configured credit count, and the ports open. The hold ends two
+   cycles after the capture, since the clock and reset unit registers cfg_valid first (see Handshakes).
 
 The minimum length of rst_n is 16 clk_core cycles. It covers the port hold (one clk_div4 period), the
 logic reset reaching every divided-clock register (at least one clk_div4 period with the gates open), and
@@ -421,13 +423,13 @@ Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchrono
 reset sequence, which sample rst_n, the reset copies and the stages of every synchronizer have none.
 
 The logic reset would otherwise be one net to about 20,000 flops across the whole block. Each unit region
-(each lane with its capture queue, each frame bank, the crossbar, frame control, the sorter, the merge
-tree, the late queue, the egress and the ring bridge) therefore takes it through a reset copy of its own,
-two registers that placement puts on the way from the reset sequence to the region. Every unit sees the
-same reset, two cycles after the sequence's. The clock and reset unit keeps a matching pair, so the port
-hold lasts until the units are out of reset and the ring side sees the units' reset. The egress, at the far
-end of the block, takes the port hold from a copy of its own two registers (rst_n sampled and the hold),
-which sample the same inputs at the same edges.
+(each lane with its capture queue, each frame bank, the crossbar, frame control, the sorter, each half of
+the merge tree and its root, the late queue, the egress and the ring bridge) therefore takes it through a
+reset copy of its own, two registers that placement puts on the way from the reset sequence to the region.
+Every unit sees the same reset, two cycles after the sequence's. The clock and reset unit keeps a matching
+pair, so the port hold lasts until the units are out of reset and the ring side sees the units' reset. The
+egress, at the far end of the block, takes the port hold from a copy of its own two registers (rst_n
+sampled and the hold), which sample the same inputs at the same edges.
 
 ring_rst_n
 ~~~~~~~~~~
@@ -446,6 +448,18 @@ sees the synchronized toggle, captures the holding register and toggles its ackn
 starts the next transfer once it sees that acknowledge. A transfer takes three clk_ring cycles, so a write
 to a configuration register reaches the data path within about 60 ns. The status snapshot works the same
 way in the other direction, started by a ring write.
+
+The ring bridge sits at the east edge, while the units that take the configuration lie across the whole
+block. Every unit therefore registers a captured value before any logic uses it:
+
+- frame control registers ENABLE, and the lanes sample that register,
+- the lanes and frame control register ALLOWANCE,
+- the egress registers cfg_valid and CREDITS,
+- the clock and reset unit registers cfg_valid for the port hold.
+
+The data path thus applies a capture one cycle after it is taken, as if the handshake had taken it a cycle
+later. Only ALLOWANCE applies a cycle earlier than the others, which is harmless because no rule orders it
+against them.
 
 Neither handshake starts a transfer while either reset is in effect. The clk_core side's seen register
 follows the synchronized request in every cycle of its own reset or of a ring reset, and takes nothing

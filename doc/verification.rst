@@ -150,6 +150,10 @@ every run over six. On the RTL and bench of commit 2788c7b the check again catch
 (93.3%) and 18 of 20 control mutants (90%), and its survivors are the marker flag (in two lanes), the read
 stream's reset and bit 18 of BEATS_OUT, all described above.
 
+With the configuration copies, the split merge tree resets and the early leaf key (runs, Placed timing
+closed), the check again catches 28 of 30 mutants and 18 of 20 control mutants, with the same four
+survivors (the marker flag in lanes 3 and 4).
+
 - The second register of the clock and reset unit's own reset pair stuck at 0. The port hold does not
   change, because the ring bridge clears the captured configuration in the same cycles and the hold
   waits for a new one. The ring side, however, no longer sees clk_core in reset, so a SNAPSHOT write
@@ -252,6 +256,10 @@ Not covered
   four at a time while the queue drains, but not the turn taken at each boundary.
 - Transfers offered while an ENABLE change is on its way to a lane, and a stream disabled during the
   start step. The outcome depends on the edge at which the lane takes the change.
+- The lanes take ENABLE from frame control's register, not from the ring bridge's. Wiring the lanes to the
+  ring bridge's register again would let a close happen one edge after an enable without the new stream,
+  and no run or unit test fails on that wiring (the ingress chain test still passes). The order rests on
+  the argument in the specification (Handshakes).
 - Counter bits above those that a short run reaches, such as bit 18 of BEATS_OUT. It needs 2^18 beats
   and so at least 2^20 core cycles (0.93 ms), and the specification gives no way to preset a counter.
 - The exact cycle at which in_ready falls under bank or late-queue contention, which the interface

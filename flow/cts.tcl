@@ -2,6 +2,7 @@ source flow/common.tcl
 read_db $flow_build/detail_place.odb
 source $platform_dir/setRC.tcl
 check_constraints func
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -521,7 +522,7 @@ report_tns
 # Setup repair works on the worst 5% of the failing endpoints. While nearly every endpoint fails, the full
 # repair gains a few ps an hour on paths that need shorter logic, not sizing.
 repair_design -verbose
-repair_timing -setup -repair_tns 5 -verbose
+repair_setup -repair_tns 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose

@@ -15,7 +15,8 @@ module bitonic_sorter #(
   output logic           leaf_load_valid,
   output logic [2:0]     leaf_load_stream,
   output logic [3:0]     leaf_load_count,
-  output logic [519:0]   leaf_load_events
+  output logic [519:0]   leaf_load_events,
+  output logic [31:0]    leaf_first_key_ahead    // key of lane 0 of the load in the next cycle
 );
 
   localparam int LANES = 8;
@@ -80,6 +81,11 @@ module bitonic_sorter #(
   logic [STAGES-1:0][LANES-1:0][TAG_BITS-1:0] stage_result;
   logic [STAGES-1:0][LANES-1:0]     stage_exchange;
   logic [LANES-1:0][TAG_BITS-1:0]   first_tags;        // after stage 0
+  logic [LANES-1:0]                 first_lane;        // one-hot, the input lane that sorts before every other
+  logic [LANES-1:0]                 first_select;      // first_lane, registered with the first tags
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [64:0]                      first_event;       // only its key is used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][TAG_BITS-1:0]   second_tags;       // after stage 3
   logic [LANES-1:0][64:0]           marked_events;     // {carried, event}
   logic [LANES-1:0][64:0]           first_events;
@@ -138,6 +144,16 @@ module bitonic_sorter #(
 
     assign input_tags[lane] = {lane_before[lane], LANES'(1) << lane};
   end
+
+  // FIRST KEY AHEAD
+  // The lane that sorts first is known from the compares, so its key is registered a cycle before the
+  // load. The leaves copy it, and a bypassed load's key then reaches the level-1 order compare from a
+  // register beside the node instead of from this unit.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_first
+    assign first_lane[lane] = lane_before[lane] == ~(LANES'(1) << lane);
+  end
+
+  assign first_event = select_event(first_select, first_events);
 
   // CARRIED FLAGS
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_carried
@@ -229,6 +245,8 @@ module bitonic_sorter #(
   always_ff @(posedge clk_core) begin
     if (rst) begin
       first_tags <= '0;
+      first_select <= '0;
+      leaf_first_key_ahead <= '0;
       second_tags <= '0;
       first_events <= '0;
       second_events <= '0;
@@ -238,6 +256,8 @@ module bitonic_sorter #(
       pipe_count <= '0;
     end else begin
       first_tags <= stage_result[0];
+      first_select <= first_lane;
+      leaf_first_key_ahead <= first_event[63:32];
       second_tags <= stage_result[3];
       first_events <= marked_events;
       second_events <= first_events;

@@ -71,13 +71,26 @@ module clock_reset (
     unit_rst <= {unit_rst[0], rst};
   end
 
+  // CONFIGURATION CAPTURED
+  // cfg_valid comes from the ring bridge at the far edge of the block, so it is registered here before
+  // it joins the hold, which reaches the egress's copy across the block again.
+  logic configured;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      configured <= 1'b0;
+    end else begin
+      configured <= cfg_valid;
+    end
+  end
+
   // Ports open once the units are out of reset and a configuration has been captured.
   assign hold_next = ~rst_n_sampled
                    | ~sequence_elapsed[15]
                    | rst
                    | unit_rst[0]
                    | unit_rst[1]
-                   | (hold & ~cfg_valid);
+                   | (hold & ~configured);
 
   always_ff @(posedge clk_core) begin
     hold <= hold_next;

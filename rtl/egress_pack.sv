@@ -35,6 +35,23 @@ module egress_pack #(
   localparam int LAST = 65;
   localparam int CARRIED = 64;
 
+  // CONFIGURATION COPY (clk_core)
+  // The ring bridge sits at the far edge of the block, so its outputs are registered here before any
+  // logic. cfg_valid rises at least two cycles before the port hold falls, so the copies hold the
+  // captured values from the first edge where the port is open.
+  logic                                   configured;
+  logic [3:0]                             configured_credits;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      configured <= 1'b0;
+      configured_credits <= 4'd8;
+    end else begin
+      configured <= cfg_valid;
+      configured_credits <= cfg_credits;
+    end
+  end
+
   // ROOT INPUT BUFFER (clk_core)
   logic [BUFFER_DEPTH-1:0]                entry_valid;
   logic [BUFFER_DEPTH-1:0][ITEM_BITS-1:0] entry_item;
@@ -155,9 +172,9 @@ module egress_pack #(
   logic [2:0]             beats_full;      // byte of beats_out at 255 (clk_core)
   logic [3:0]             beats_carry;
 
-  // The counter takes cfg_credits at every edge where the port is closed and at the first edge
-  // where it is open, and counts from the next edge on.
-  assign port_open = cfg_valid & !port_hold;
+  // The counter takes the configured credits at every edge where the port is closed and at the first
+  // edge where it is open, and counts from the next edge on.
+  assign port_open = configured & !port_hold;
   assign port_counting = port_open & port_was_open;
   assign credit_available = credit_count != 4'd0;
   assign waiting_next = beat_complete_next != beat_sent_count;
@@ -251,9 +268,9 @@ module egress_pack #(
       end else if (send_late & frame_waiting) begin
         boundary_pending <= 1'b0;
       end
-      credit_count <= port_counting ? credit_next : cfg_credits;
+      credit_count <= port_counting ? credit_next : configured_credits;
       if (!port_counting) begin
-        credit_limit <= cfg_credits;
+        credit_limit <= configured_credits;
       end
       port_was_open <= port_open;
       if (send) begin

@@ -23,6 +23,7 @@ module frame_control #(
   output logic [3:0]                 grid_slot,
   output logic [31:0]                grid_start,
   output logic [31:0]                grid_floor,
+  output logic [7:0]                 lane_enable,      // ENABLE as frame control applies it
 
   // FRAME BANK READS
   output logic                       bank_read_enable,
@@ -187,9 +188,20 @@ module frame_control #(
   endfunction
 
   // ENABLED STREAMS
+  // ENABLE comes from the ring bridge at the far edge of the block, so it is registered here before
+  // any logic, and the lanes take it from this register as well. Frame control and the lanes then
+  // see each change at the same edges relative to each other as they would without the register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_enable <= 8'hFF;
+    end else begin
+      lane_enable <= cfg_enable;
+    end
+  end
+
   // A stream counts from the moment its ENABLE bit is set, and stays counted until its lane has
   // delivered an entry that says it is disabled, which follows every single it wrote before.
-  assign enabled = cfg_enable | reported;
+  assign enabled = lane_enable | reported;
 
   // FIRST KEYS AND REPORTED ENABLES
   always_ff @(posedge clk) begin

@@ -82,7 +82,8 @@ module helston_smt #(
   logic                    crossbar_rst;
   logic                    frame_control_rst;
   logic                    sorter_rst;
-  logic                    tree_rst;
+  logic [1:0]              tree_half_rst;
+  logic                    tree_root_rst;
   logic                    late_queue_rst;
   logic                    egress_rst;
   logic                    ring_bridge_rst;
@@ -121,10 +122,20 @@ module helston_smt #(
     .rst_out  (sorter_rst)
   );
 
-  reset_copy u_tree_reset (
+  // The merge tree spans the block, with a half on each side of the bank row and the root in the north
+  // band, so each half and the root take a copy of their own.
+  for (genvar half = 0; half < 2; half++) begin : gen_tree_half_reset
+    reset_copy u_copy (
+      .clk_core (clk_core),
+      .rst_in   (rst),
+      .rst_out  (tree_half_rst[half])
+    );
+  end
+
+  reset_copy u_tree_root_reset (
     .clk_core (clk_core),
     .rst_in   (rst),
-    .rst_out  (tree_rst)
+    .rst_out  (tree_root_rst)
   );
 
   reset_copy u_late_queue_reset (
@@ -233,6 +244,7 @@ module helston_smt #(
   logic [3:0]   grid_slot;
   logic [31:0]  grid_start;
   logic [31:0]  grid_floor;
+  logic [7:0]   lane_enable;
   logic [7:0]   head_valid;
   logic [15:0]  head_kind;
   logic [7:0]   head_enabled;
@@ -264,7 +276,7 @@ module helston_smt #(
       .in_valid        (in_valid[stream]),
       .in_data         (in_data[64*stream +: 64]),
       .in_ready        (in_ready[stream]),
-      .cfg_enable      (cfg_enable),
+      .cfg_enable      (lane_enable),
       .cfg_allowance   (cfg_allowance),
       .grid_valid      (grid_valid),
       .grid_slot       (grid_slot),
@@ -402,6 +414,7 @@ module helston_smt #(
     .grid_slot         (grid_slot),
     .grid_start        (grid_start),
     .grid_floor        (grid_floor),
+    .lane_enable       (lane_enable),
     .bank_read_enable  (bank_read_enable),
     .bank_read_address (bank_read_address),
     .bank_read_data    (bank_read_data),
@@ -419,6 +432,7 @@ module helston_smt #(
   logic [2:0]   leaf_load_stream;
   logic [3:0]   leaf_load_count;
   logic [519:0] leaf_load_events;
+  logic [31:0]  leaf_first_key_ahead;
   logic         root_valid;
   logic [66:0]  root_item;
   logic         root_credit;
@@ -426,32 +440,35 @@ module helston_smt #(
   bitonic_sorter #(
     .CHUNK_EVENTS (CHUNK_EVENTS)
   ) u_sorter (
-    .clk_core         (clk_core),
-    .rst              (sorter_rst),
-    .sort_valid       (sort_valid),
-    .sort_stream      (sort_stream),
-    .sort_mask        (sort_mask),
-    .sort_events      (sort_events),
-    .sort_frame_start (sort_frame_start),
-    .leaf_load_valid  (leaf_load_valid),
-    .leaf_load_stream (leaf_load_stream),
-    .leaf_load_count  (leaf_load_count),
-    .leaf_load_events (leaf_load_events)
+    .clk_core             (clk_core),
+    .rst                  (sorter_rst),
+    .sort_valid           (sort_valid),
+    .sort_stream          (sort_stream),
+    .sort_mask            (sort_mask),
+    .sort_events          (sort_events),
+    .sort_frame_start     (sort_frame_start),
+    .leaf_load_valid      (leaf_load_valid),
+    .leaf_load_stream     (leaf_load_stream),
+    .leaf_load_count      (leaf_load_count),
+    .leaf_load_events     (leaf_load_events),
+    .leaf_first_key_ahead (leaf_first_key_ahead)
   );
 
   merge_tree #(
     .CHUNK_EVENTS (CHUNK_EVENTS)
   ) u_merge_tree (
-    .clk_core         (clk_core),
-    .rst              (tree_rst),
-    .leaf_load_valid  (leaf_load_valid),
-    .leaf_load_stream (leaf_load_stream),
-    .leaf_load_count  (leaf_load_count),
-    .leaf_load_events (leaf_load_events),
-    .root_valid       (root_valid),
-    .root_item        (root_item),
-    .root_credit      (root_credit),
-    .frame_done       (frame_done)
+    .clk_core             (clk_core),
+    .half_rst             (tree_half_rst),
+    .root_rst             (tree_root_rst),
+    .leaf_load_valid      (leaf_load_valid),
+    .leaf_load_stream     (leaf_load_stream),
+    .leaf_load_count      (leaf_load_count),
+    .leaf_load_events     (leaf_load_events),
+    .leaf_first_key_ahead (leaf_first_key_ahead),
+    .root_valid           (root_valid),
+    .root_item            (root_item),
+    .root_credit          (root_credit),
+    .frame_done           (frame_done)
   );
 
   // EGRESS AND LATE QUEUE

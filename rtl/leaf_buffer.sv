@@ -13,6 +13,7 @@ module leaf_buffer #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [519:0]   leaf_load_events,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]    leaf_first_key_ahead,
 
   output logic           head_valid,
   output logic [66:0]    head_item,    // {empty, last, carried, event}
@@ -33,6 +34,7 @@ module leaf_buffer #(
   logic [ITEM_BITS-1:0]               next_item;
 
   logic                               load_here;
+  logic [31:0]                        load_first_key;    // key of lane 0 of this cycle's load
   logic                               bypass;
   logic [3:0]                         read_count;
   logic [3:0]                         read_items;
@@ -105,7 +107,18 @@ module leaf_buffer #(
   // The head takes the next register at a pop, or else the source. A half under the read
   // pointer is loaded only while the head and next registers are both full, so the only source
   // that can follow the head is a bypassed load. The merge node orders this key a cycle ahead.
-  assign following_key = next_valid ? next_item[63:32] : leaf_load_events[63:32];
+  // The sorter gives the load's first key a cycle early, and this copy of it equals lane 0 of
+  // leaf_load_events in every load cycle, so the node's compare starts from a register beside it.
+  // Without a load the key is not used, since the head then takes no item.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      load_first_key <= '0;
+    end else begin
+      load_first_key <= leaf_first_key_ahead;
+    end
+  end
+
+  assign following_key = next_valid ? next_item[63:32] : load_first_key;
 
   // HALVES AND READ POINTER
   always_ff @(posedge clk_core) begin

@@ -5,12 +5,14 @@ module merge_tree #(
   parameter int KEY_COMPARE_BITS = $clog2(1024 * CHUNK_EVENTS) + 1
 ) (
   input  logic           clk_core,
-  input  logic           rst,
+  input  logic [1:0]     half_rst,     // leaves and nodes of each half, west in bit 0
+  input  logic           root_rst,
 
   input  logic           leaf_load_valid,
   input  logic [2:0]     leaf_load_stream,
   input  logic [3:0]     leaf_load_count,
   input  logic [519:0]   leaf_load_events,
+  input  logic [31:0]    leaf_first_key_ahead,
 
   output logic           root_valid,
   output logic [66:0]    root_item,    // {empty, last, carried, event}
@@ -38,16 +40,17 @@ module merge_tree #(
       .CHUNK_EVENTS (CHUNK_EVENTS),
       .LEAF_INDEX   (leaf)
     ) u_leaf (
-      .clk_core         (clk_core),
-      .rst              (rst),
-      .leaf_load_valid  (leaf_load_valid),
-      .leaf_load_stream (leaf_load_stream),
-      .leaf_load_count  (leaf_load_count),
-      .leaf_load_events (leaf_load_events),
-      .head_valid       (leaf_valid[leaf]),
-      .head_item        (leaf_item[leaf]),
-      .following_key    (leaf_following_key[leaf]),
-      .pop              (leaf_pop[leaf])
+      .clk_core             (clk_core),
+      .rst                  (half_rst[leaf / 4]),
+      .leaf_load_valid      (leaf_load_valid),
+      .leaf_load_stream     (leaf_load_stream),
+      .leaf_load_count      (leaf_load_count),
+      .leaf_load_events     (leaf_load_events),
+      .leaf_first_key_ahead (leaf_first_key_ahead),
+      .head_valid           (leaf_valid[leaf]),
+      .head_item            (leaf_item[leaf]),
+      .following_key        (leaf_following_key[leaf]),
+      .pop                  (leaf_pop[leaf])
     );
   end
 
@@ -60,7 +63,7 @@ module merge_tree #(
       .KEY_COMPARE_BITS (KEY_COMPARE_BITS)
     ) u_node (
       .clk_core         (clk_core),
-      .rst              (rst),
+      .rst              (half_rst[pair / 2]),
       .in_valid         (leaf_valid[2*pair +: 2]),
       .in_item          (leaf_item[2*pair +: 2]),
       .in_following_key (leaf_following_key[2*pair +: 2]),
@@ -80,7 +83,7 @@ module merge_tree #(
       .KEY_COMPARE_BITS (KEY_COMPARE_BITS)
     ) u_node (
       .clk_core         (clk_core),
-      .rst              (rst),
+      .rst              (half_rst[half]),
       .in_valid         (pair_valid[2*half +: 2]),
       .in_item          (pair_item[2*half +: 2]),
       .in_following_key ('0),
@@ -98,7 +101,7 @@ module merge_tree #(
     .KEY_COMPARE_BITS (KEY_COMPARE_BITS)
   ) u_root (
     .clk_core         (clk_core),
-    .rst              (rst),
+    .rst              (root_rst),
     .in_valid         (half_valid),
     .in_item          (half_item),
     .in_following_key ('0),
@@ -110,7 +113,7 @@ module merge_tree #(
 
   // FRAME DONE
   always_ff @(posedge clk_core) begin
-    if (rst) begin
+    if (root_rst) begin
       frame_done <= 1'b0;
     end else begin
       frame_done <= root_valid & root_item[LAST];

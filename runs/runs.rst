@@ -88,3 +88,36 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - not cleared after 50 extra iterations
      - \-
      - 20,111 um2 of cells, 55%
+   * - run G with clock trees (Routing congestion)
+     - clock trees and post-tree repair on run G's placement; global route check only
+     - -386 after the trees
+     - -529
+     - 10
+     - 24,337 in a global route check of the placement
+     - \-
+     - 20,733 um2 of cells, 55%
+   * - placement, run H (Placement regions)
+     - seeded unit placement, detailed placement with electrical and setup repair
+     - -378
+     - -475
+     - 20
+     - 1.96% of tiles; 17 in a global route check
+     - \-
+     - 20,146 um2 of cells, 54%
+   * - placed timing closed, run J (Placed timing closed)
+     - seeded unit placement, detailed placement with SLVT in setup repair; configuration copies and
+       tree reset copies in the RTL
+     - -15
+     - -0.015
+     - 19
+     - 84 in a global route check
+     - \-
+     - core 387.94 x 97.20 um, 20,197 um2 of cells, 54%
+   * - run J with clock trees (Placed timing closed)
+     - clock trees and post-tree repair on run J's placement
+     - -46 after the trees
+     - -0.053
+     - 10
+     - \-
+     - \-
+     - 20,625 um2 of cells, 55%

@@ -15,24 +15,24 @@
      - bench run latency, commit bdcb2d0
    * - outline
      - 4:1, 52% at the start
-     - core 386.96 x 96.93 um (37,508 um2), 52% at the floorplan, 54% after repair
-     - Placed timing, run G
+     - core 387.94 x 97.20 um (37,707 um2), 52% at the floorplan, 54% after repair
+     - Placed timing closed, run J
    * - placed cells
      - about 50,000
-     - 131,205 instances at the floorplan, width 4
-     - Sizing of the chunk width; Placed timing, run G
+     - 132,723 synthesized cells, width 4
+     - Sizing of the chunk width; Placed timing closed, run J
    * - clk_core setup at SS, placed
      - WNS no worse than -44 ps
-     - -414 ps (TNS -840 ns) after electrical and setup repair
-     - Placed timing, run G
+     - -15 ps (TNS -0.015 ns, one endpoint) after electrical and setup repair
+     - Placed timing closed, run J
    * - merge loop slack at SS, placed (R11)
      - met
-     - -277 ps at the root, +110 ps at best (level 4)
-     - Placed timing, run G
+     - met at every node: +14.5 ps at worst (level 2), +31.6 ps at the root
+     - Placed timing closed, run J
    * - density south of the bank row (R10)
      - well below the 95% of the review's case
-     - 50.7% over the band, 55.0% in the worst 20 um bin
-     - Placed timing, run G
+     - 53.3% over the band, 57.6% in the worst 20 um bin
+     - Placed timing closed, run J
    * - setup and hold at SS and FF, both modes, routed
      - no negative slack
      - not run
@@ -43,8 +43,8 @@
      - \-
    * - SLVT share
      - at most 25% of cells
-     - 0% (the flow maps to RVT and LVT only)
-     - flow configuration
+     - 1.3% after placement (setup repair alone may take SLVT)
+     - Placed timing closed, run J
    * - static IR drop
      - at most 3% per rail
      - not run

@@ -29,6 +29,7 @@ module tb_chain;
   logic [3:0]  grid_slot;
   logic [31:0] grid_start;
   logic [31:0] grid_floor;
+  logic [7:0]  lane_enable;
 
   logic [1:0]  credit_return [STREAMS];
   logic [7:0]  entry_valid;
@@ -98,7 +99,7 @@ module tb_chain;
       .in_valid        (in_valid[s]),
       .in_data         (in_data[s]),
       .in_ready        (in_ready[s]),
-      .cfg_enable      (cfg_enable),
+      .cfg_enable      (lane_enable),
       .cfg_allowance   (cfg_allowance),
       .grid_valid      (grid_valid),
       .grid_slot       (grid_slot),
@@ -208,6 +209,7 @@ module tb_chain;
     .grid_slot         (grid_slot),
     .grid_start        (grid_start),
     .grid_floor        (grid_floor),
+    .lane_enable       (lane_enable),
     .bank_read_enable  (bank_read_enable),
     .bank_read_address (bank_read_address),
     .bank_read_data    (bank_read_data),

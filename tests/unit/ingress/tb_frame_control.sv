@@ -39,6 +39,7 @@ module tb_frame_control;
   logic [31:0]                sort_frame_start;
   logic                       frame_done;
   logic [31:0]                frames_closed;
+  logic [7:0]                 lane_enable;
   logic [CHUNK_EVENTS-1:0]    write_enable;
   logic [6:0]                 write_address [CHUNK_EVENTS];
   logic [63:0]                write_data [CHUNK_EVENTS];
@@ -61,6 +62,7 @@ module tb_frame_control;
     .grid_slot         (grid_slot),
     .grid_start        (grid_start),
     .grid_floor        (grid_floor),
+    .lane_enable       (lane_enable),
     .bank_read_enable  (bank_read_enable),
     .bank_read_address (bank_read_address),
     .bank_read_data    (bank_read_data),

@@ -146,7 +146,8 @@ module tb_clock_reset;
 
   // CHECKS OF ONE SEQUENCE
   // S is the first edge that samples rst_n low, L the edge that ends rst,
-  // C the edge at which cfg_valid is set, previous_l the L before S.
+  // C the edge at which cfg_valid is set, previous_l the L before S. The
+  // unit registers cfg_valid once, so the hold ends at C + 2.
   task automatic check_sequence(input int s, input int l, input int c, input int previous_l, input int last);
     for (int k = s - 2; k <= last; k++) begin
       logic expect_rst;
@@ -156,7 +157,7 @@ module tb_clock_reset;
       logic expect_div4_taken;
       logic expect_in_phase;
       expect_rst  = k >= s + 8 && k < l;
-      expect_hold = k >= s && k <= c;
+      expect_hold = k >= s && k <= c + 1;
       if (k <= s + 8) begin
         expect_rose = {{2{(k - previous_l) % 4 == 0}}, {8{(k - previous_l) % 2 == 0}}};
       end else if (k <= l) begin
@@ -371,8 +372,13 @@ module tb_clock_reset;
       cfg_set = 1'b0;
       @(posedge clk_core);
       #2;
+      if (!port_hold) begin
+        fail("port_hold low one edge after cfg_valid");
+      end
+      @(posedge clk_core);
+      #2;
       if (port_hold) begin
-        fail("port_hold still high one edge after cfg_valid");
+        fail("port_hold still high two edges after cfg_valid");
       end
       l = r0 + 1;
       current_l = l;

@@ -18,21 +18,24 @@ module tb_bitonic_sorter;
   logic [2:0]     leaf_load_stream;
   logic [3:0]     leaf_load_count;
   logic [519:0]   leaf_load_events;
+  logic [31:0]    leaf_first_key_ahead;
+  logic [31:0]    key_ahead_before = '0;    // leaf_first_key_ahead in the cycle before
 
   always #1 clk_core = !clk_core;
 
   bitonic_sorter #(.CHUNK_EVENTS(CHUNK_EVENTS)) u_sorter (
-    .clk_core         (clk_core),
-    .rst              (rst),
-    .sort_valid       (sort_valid),
-    .sort_stream      (sort_stream),
-    .sort_mask        (sort_mask),
-    .sort_events      (sort_events),
-    .sort_frame_start (sort_frame_start),
-    .leaf_load_valid  (leaf_load_valid),
-    .leaf_load_stream (leaf_load_stream),
-    .leaf_load_count  (leaf_load_count),
-    .leaf_load_events (leaf_load_events)
+    .clk_core             (clk_core),
+    .rst                  (rst),
+    .sort_valid           (sort_valid),
+    .sort_stream          (sort_stream),
+    .sort_mask            (sort_mask),
+    .sort_events          (sort_events),
+    .sort_frame_start     (sort_frame_start),
+    .leaf_load_valid      (leaf_load_valid),
+    .leaf_load_stream     (leaf_load_stream),
+    .leaf_load_count      (leaf_load_count),
+    .leaf_load_events     (leaf_load_events),
+    .leaf_first_key_ahead (leaf_first_key_ahead)
   );
 
   // EXPECTED RESULTS
@@ -155,6 +158,15 @@ module tb_bitonic_sorter;
   end
 
   task automatic check_outputs();
+    // The leaves use the first key in place of lane 0 of the load, so the two must agree at every load.
+    // Between loads the bench drives keys far apart, for which no lane need sort first.
+    if (leaf_load_valid && leaf_load_events[63:32] !== key_ahead_before) begin
+      $display("ERROR cycle %0d: first key %08x a cycle ahead, lane 0 holds %08x", cycle, key_ahead_before,
+               leaf_load_events[63:32]);
+      errors++;
+    end
+    key_ahead_before = leaf_first_key_ahead;
+
     if (leaf_load_valid) begin
       chunk_t chunk;
       entry_t seen[$];

@@ -22,6 +22,7 @@ module tb_tree_egress;
   logic [2:0]     leaf_load_stream;
   logic [3:0]     leaf_load_count;
   logic [519:0]   leaf_load_events;
+  logic [31:0]    leaf_first_key_ahead;
   logic           root_valid;
   logic [66:0]    root_item;
   logic           root_credit;
@@ -61,12 +62,12 @@ module tb_tree_egress;
   // DESIGN
   bitonic_sorter #(.CHUNK_EVENTS(CHUNK_EVENTS)) u_sorter (
     .clk_core, .rst, .sort_valid, .sort_stream, .sort_mask, .sort_events, .sort_frame_start,
-    .leaf_load_valid, .leaf_load_stream, .leaf_load_count, .leaf_load_events
+    .leaf_load_valid, .leaf_load_stream, .leaf_load_count, .leaf_load_events, .leaf_first_key_ahead
   );
 
   merge_tree #(.CHUNK_EVENTS(CHUNK_EVENTS), .BUFFER_DEPTH(BUFFER_DEPTH)) u_tree (
-    .clk_core, .rst, .leaf_load_valid, .leaf_load_stream, .leaf_load_count, .leaf_load_events,
-    .root_valid, .root_item, .root_credit, .frame_done
+    .clk_core, .half_rst ({2{rst}}), .root_rst (rst), .leaf_load_valid, .leaf_load_stream, .leaf_load_count,
+    .leaf_load_events, .leaf_first_key_ahead, .root_valid, .root_item, .root_credit, .frame_done
   );
 
   egress_pack #(.BUFFER_DEPTH(BUFFER_DEPTH)) u_egress (

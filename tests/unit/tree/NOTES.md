@@ -37,6 +37,9 @@ Inside the tree an item is 67 bits: `{empty, last, carried, event[63:0]}`.
   in the last, with registers after stages 0 and 3. Stages 2, 3 and 5 take their order from every
   pair of tags that can reach them, picked by the exchanges of the stage before. The events move
   once, in the last cycle. The load leaves the sorter exactly 4 cycles after the chunk enters.
+- `leaf_first_key_ahead` is the key of lane 0 of the load in the next cycle. The lane that sorts
+  first is the one whose tag sorts before every other lane, which the compare cycle gives, so its
+  key is registered one cycle ahead of the load. The bench checks it against every load.
 
 ## Leaf buffer
 
@@ -54,7 +57,8 @@ Inside the tree an item is 67 bits: `{empty, last, carried, event[63:0]}`.
 - `following_key` is the key of the item that the head takes next: the next register's, or, when
   the next register is empty, the key of lane 0 of the load. A half under the read pointer is
   loaded only while the head and next registers are both full, so no other source can follow the
-  head.
+  head. The leaf takes that key from its own register of `leaf_first_key_ahead`, so no path runs
+  from the sorter's output registers into the level-1 compares.
 
 ## Merge node
 
