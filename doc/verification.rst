@@ -175,15 +175,16 @@ seed each, and counts the RTL only, each module once however many instances it h
 ============  ==================  ========  =======
 measure       covered             percent   limit
 ============  ==================  ========  =======
-lines         893 of 895          99.78     90
-branches      358 of 359          99.72     90
+lines         1,114 of 1,116      99.82     90
+branches      424 of 425          99.77     90
 ============  ==================  ========  =======
 
-These figures come from ``make coverage`` on the RTL and bench of commit adeb8be. Every RTL file is
-covered completely except ``clock_reset.sv``, where the shift-mode arm of the divide counter (lines 85
-and 86, which hold the count while scan_mode is high) is never reached, because no bench run sets
-scan_mode. Eight points in constant functions, or in code that the parameters switch off, are not
-counted. The check reports per design, so we have no per-file percentages.
+These figures come from ``signoff run --only coverage`` on the RTL and bench of commit e83dd19, and
+the check is part of ``make check-function`` in CI from that RTL on. Every RTL file is covered
+completely except ``clock_reset.sv``, where the shift-mode arm of the divide counter (lines 112 and 113,
+which hold the count while scan_mode is high) is never reached, because no bench run sets scan_mode. Ten
+points in constant functions, or in code that constants switch off, are not counted. The check reports
+per design, so we have no per-file percentages.
 
 Scan and four-state checks
 --------------------------

@@ -39,8 +39,9 @@
      - \-
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
-     - not run (no clock trees yet)
-     - \-
+     - clk_core 354.2 ps at SS (277.2 TT, 235.1 FF), divided 357.5 ps, skew 20.3 ps at most, on the
+       placement's wires
+     - Placed timing closed, run J, make checks
    * - SLVT share
      - at most 25% of cells
      - 1.3% after placement (setup repair alone may take SLVT)
@@ -52,4 +53,4 @@
    * - early sign-off (constraints, exceptions, taps)
      - PARTIAL with no failure
      - 5 of 5 checks passed on the legalized global placement
-     - First placement
+     - Placed timing closed, run J
