@@ -117,6 +117,19 @@ refuses a database that has any. A check route of the same database with the tru
 extra iterations) left 229 overflow (M6 190, M4 26, M2 12) in 65 gcells, all in the column of the
 westernmost bank (x = 160 to 176 um), above and below the macro.
 
+Run J with clock trees
+----------------------
+
+A check route of run J's tree database with the trunk's rule taken off (15 extra iterations, the flow's
+adjustments) left 377 overflow (M6 267, M4 90, M2 20) in 167 gcells, with 1,431,879 um of wire. Every
+one lies at x = 160 to 176 um, north of y = 64 um or south of y = 32 um, so at the corners of the
+westernmost bank where the wires that cannot cross the macro on M2 and M4 turn. Lowering the M6
+adjustment from 0.10 to 0.05 gave M6 no track: a 0.57 um gcell holds 8.9 M6 tracks, and the router
+counts whole tracks, so M6 keeps 8 at either setting while M4 goes from 10 to 11. The global route stage
+itself was still in its second round at the stop, after dropping the rule of one trunk net, and is not
+recorded. The next step is to lower the demand at those corners, for example by keeping logic away from
+the west end of the bank row or by widening the gap between the westernmost bank and its neighbour.
+
 Not checked
 -----------
 
