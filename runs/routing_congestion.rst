@@ -123,9 +123,10 @@ Run J with clock trees
 A check route of run J's tree database with the trunk's rule taken off (15 extra iterations, the flow's
 adjustments) left 377 overflow (M6 267, M4 90, M2 20) in 167 gcells, with 1,431,879 um of wire. Every
 one lies at x = 160 to 176 um, north of y = 64 um or south of y = 32 um, so at the corners of the
-westernmost bank where the wires that cannot cross the macro on M2 and M4 turn. Lowering the M6
-adjustment from 0.10 to 0.05 gave M6 no track: a 0.57 um gcell holds 8.9 M6 tracks, and the router
-counts whole tracks, so M6 keeps 8 at either setting while M4 goes from 10 to 11. The global route stage
+westernmost bank where the wires that cannot cross the macro on M2 and M4 turn. Lowering the M4 and M6
+adjustments from 0.10 to 0.05 raised M4's resource by 10% but M6's by only 0.8%. A 0.57 um gcell holds
+11.9 M4 and 8.9 M6 tracks, which fits a router that counts whole tracks a gcell (10 to 11 on M4, 8 on M6
+at either setting); we did not read this in its source. The global route stage
 itself was still in its second round at the stop, after dropping the rule of one trunk net, and is not
 recorded. The next step is to lower the demand at those corners, for example by keeping logic away from
 the west end of the bank row or by widening the gap between the westernmost bank and its neighbour.
