@@ -49,7 +49,8 @@
       "+test=enable",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=ring"
+      "+test=ring",
+      "+test=enable_traffic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,6 +36,13 @@ specification allows and settles it from what the egress shows:
   range. The generators send no single whose lateness falls inside that range.
 - A stream enabled in traffic starts from a watermark between the end of the newest frame that has left
   and the floor that the other streams allow.
+- Transfers that a stream makes while its ENABLE change is on its way stay out of the model. The lane
+  takes the change at one edge, so the singles that it decided, which SINGLES counts, are the first of
+  those transfers after a disable and the last after an enable. The egress must show exactly those,
+  each late if its frame closed without the stream, and otherwise placed, carried or dropped as the
+  chunk fills. A frame counts as closed without a newly enabled stream when it has left 420 cycles
+  after the write was queued, and a frame that waited must not leave before that stream's watermark
+  passes its end.
 - Late singles that never leave must equal LATE_QUEUE_DROPS.
 
 Each run ends with BENCH PASS, or BENCH FAIL and the reason. A watchdog in simulated time and a bound on
@@ -76,6 +83,11 @@ wrap            keys across the 2^32 wrap, first keys anywhere after a reset in 
 enable          a larger allowance in mid-traffic reopening nothing; each stream in turn     C4, M1, M2,
                 disabled in mid-traffic while the others close frames without it, then       M3
                 enabled again behind them
+enable_traffic  each stream in turn disabled while its singles for the open frame wait       M1, M2
+                behind the other lanes' writes to its bank, and enabled again around a
+                close made without it while it offers singles for that frame in every
+                clk_div2 cycle, each ENABLE write stepped by one core cycle around the
+                point where the outcome turns over
 reset_core      rst_n of every length modulo 4 at and near the minimum, asserted at each     R4, R5, C1,
                 phase of clk_div4 in mid-traffic and in saturated traffic, with ingress,     C5, R6
                 egress and ring asked in the first cycle after; a snapshot during rst_n;
@@ -98,11 +110,12 @@ clk_div4 edge gives 1000.
 Results
 -------
 
-All eleven runs take 2.5 s of simulation together under ``signoff run --only bench`` (reset_core 0.75 s
-is the longest, workload 0.04 s the shortest). Every run ends with BENCH PASS at width 4 over sixteen
-seeds and at widths 5 and 8 over four seeds, run by hand from the same bench. The figures are
-egress_events_per_kcycle 1000 (run workload) and close_to_beat_cycles 32 (run latency). The latency
-figure was 30 until the sorter took a fourth cycle, and it is now at the limit.
+All twelve runs take 4.4 s of simulation together under ``signoff run --only
+lock,design,bench,mutants,coverage -j 4`` (enable_traffic 1.7 s is the longest, workload 0.04 s the
+shortest). Every run ends with BENCH PASS at width 4 over sixteen seeds and at widths 5 and 8 over four
+seeds, run by hand from the same bench. The figures are egress_events_per_kcycle 1000 (run workload) and
+close_to_beat_cycles 32 (run latency). The latency figure was 30 until the sorter took a fourth cycle,
+and it is now at the limit.
 
 Run enable failed at first in most seeds: frames stopped closing once a stream was disabled. The fault
 was in the bench. Its traffic draws each stream's count of singles in a frame at random from zero up to
@@ -110,6 +123,34 @@ the chunk width, so an enabled stream could send nothing in the run's last two f
 then stayed behind the frame that the bench waited for. The specification closes a frame only once every
 enabled watermark has passed it, so the RTL was right to wait. The run now sends idle markers after its
 traffic, which carry every watermark on.
+
+Run enable_traffic queues each ENABLE write at the same phase of the configuration transfer, so the
+change reaches the data path a fixed time after the write, and steps the closing transfer or the
+disabled stream's burst against it. At width 4 a closing transfer up to 93 cycles after the write was
+queued leaves the newly enabled stream's singles late, and one from 94 on makes the frame wait for the
+stream, which then places them. The lane took its first single 104 or 105 cycles after the write was
+queued. A disabled stream's burst of eight singles was taken whole when it started up to 87 cycles after
+the write, not at all from 102 on, and in part in 29 of the 58 rounds. A trace of frame control on a
+copy of the RTL put the closes of the late rounds from 9 cycles before its ENABLE register changed to
+the same edge, and showed writes of the stream in its lane queue at that change in 19 of the disable
+rounds.
+
+The lanes take ENABLE from frame control's register. On a copy of the RTL with the lanes wired to the
+ring bridge's register instead, every run passes at seed 1, and enable_traffic at seeds 1 to 4. A trace
+of that copy shows why. In two rounds a close made without the stream falls in the clk_div2 edge at
+which the lane samples the change, so the lane samples the floor from before the close. The lane takes
+transfers into its input buffer only once its second ENABLE register holds the change, however, so its
+first decision comes two edges later, with a watermark that has taken the floor from after the close,
+and the single is late. The two wirings therefore cannot be told apart at the ports. Run
+enable_traffic fails on each of two other copies of the RTL, while runs ordering, window, late,
+credits, enable and reset_core pass on both:
+
+- Lanes wired to the ring bridge's register that also take the change at their first edge:
+  ``BENCH FAIL enable_traffic: stream 1, ENABLE was set: transfer 25 of 60 (single 2851 for frame 103
+  at core cycle 52643, 35 taken) left in nothing, expected a late beat``.
+- Frame control counting a stream only while its ENABLE bit is set: ``BENCH FAIL enable_traffic: stream
+  0, ENABLE was cleared: transfer 0 of 8 (single 908 for frame 33 at core cycle 16827, 4 taken) left in
+  nothing, expected frame 33``.
 
 The mutants check (``signoff run --only lock,design,bench,mutants``) first caught 26 of 30 mutants and
 17 of 20 control mutants. Three of its seven survivors now fail a run, each shown on a mutated copy of
@@ -152,7 +193,8 @@ stream's reset and bit 18 of BEATS_OUT, all described above.
 
 With the configuration copies, the split merge tree resets and the early leaf key (runs, Placed timing
 closed), the check again catches 28 of 30 mutants and 18 of 20 control mutants, with the same four
-survivors (the marker flag in lanes 3 and 4).
+survivors (the marker flag in lanes 3 and 4). With run enable_traffic added, on the RTL of commit
+2114117, it gives the same figures and the same four survivors.
 
 - The second register of the clock and reset unit's own reset pair stuck at 0. The port hold does not
   change, because the ring bridge clears the captured configuration in the same cycles and the hold
@@ -169,7 +211,7 @@ Coverage
 --------
 
 Line and branch coverage is the sign-off's own coverage check, which ``make coverage`` runs alone
-(``signoff run --only coverage``, three cores, about 70 s). It merges the eleven runs of the bench, one
+(``signoff run --only coverage``, three cores, about 70 s). It merges the twelve runs of the bench, one
 seed each, and counts the RTL only, each module once however many instances it has.
 
 ============  ==================  ========  =======
@@ -179,12 +221,13 @@ lines         1,114 of 1,116      99.82     90
 branches      424 of 425          99.77     90
 ============  ==================  ========  =======
 
-These figures come from ``signoff run --only coverage`` on the RTL and bench of commit e83dd19, and
-the check is part of ``make check-function`` in CI from that RTL on. Every RTL file is covered
-completely except ``clock_reset.sv``, where the shift-mode arm of the divide counter (lines 112 and 113,
-which hold the count while scan_mode is high) is never reached, because no bench run sets scan_mode. Ten
-points in constant functions, or in code that constants switch off, are not counted. The check reports
-per design, so we have no per-file percentages.
+These figures come from ``signoff run --only coverage`` on the RTL and bench of commit e83dd19, from
+which the check is part of ``make check-function`` in CI, and again from the run with enable_traffic
+added on the RTL of commit 2114117. Every RTL file is covered completely except ``clock_reset.sv``,
+where the shift-mode arm of the divide counter (lines 112 and 113, which hold the count while scan_mode
+is high) is never reached, because no bench run sets scan_mode. Ten points in constant functions, or in
+code that constants switch off, are not counted. The check reports per design, so we have no per-file
+percentages.
 
 Scan and four-state checks
 --------------------------
@@ -255,12 +298,11 @@ Not covered
 - The exact choice between a late beat and a waiting frame at a frame boundary (Helston-SMT interface,
   Late beat rules). The bench checks that a late beat never falls inside a frame and that late beats leave
   four at a time while the queue drains, but not the turn taken at each boundary.
-- Transfers offered while an ENABLE change is on its way to a lane, and a stream disabled during the
-  start step. The outcome depends on the edge at which the lane takes the change.
-- The lanes take ENABLE from frame control's register, not from the ring bridge's. Wiring the lanes to the
-  ring bridge's register again would let a close happen one edge after an enable without the new stream,
-  and no run or unit test fails on that wiring (the ingress chain test still passes). The order rests on
-  the argument in the specification (Handshakes).
+- ENABLE changes during the start step with transfers offered while the change is on its way. Run
+  enable_traffic covers such transfers in traffic only.
+- Which of frame control's and the ring bridge's ENABLE registers the lanes take. No run can tell them
+  apart, because the lane's second ENABLE register leaves one clk_div2 edge of margin (see Results). The
+  order rests on the argument in the specification (Handshakes) and on that margin.
 - Counter bits above those that a short run reaches, such as bit 18 of BEATS_OUT. It needs 2^18 beats
   and so at least 2^20 core cycles (0.93 ms), and the specification gives no way to preset a counter.
 - The exact cycle at which in_ready falls under bank or late-queue contention, which the interface

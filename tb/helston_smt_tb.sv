@@ -205,6 +205,19 @@ module helston_smt_tb;
   longint      accepted_high[8];
   logic [31:0] grid_key;
   longint      allowance_ceiling;
+  longint      offer_from[8];
+  longint      idle_cycle[8];
+
+  // ENABLE CHANGES IN TRAFFIC
+  // Transfers taken while a stream's ENABLE change is on its way stay out of the model until the
+  // egress has shown which of them the lane took.
+  bit          moving[8];
+  int          moving_ids[8][$];
+  logic [63:0] moving_data[int];
+  longint      moving_cycle[int];
+  longint      moving_frame[int];
+  bit          moving_carried[int];
+  bit          moving_late[int];
 
   function automatic logic [63:0] make_single(int stream, logic [31:0] key);
     logic [27:0] id;
@@ -410,7 +423,7 @@ module helston_smt_tb;
         fail("in_ready or out_valid unknown while the ports are open");
       end
       for (int s = 0; s < 8; s++) begin
-        if (!model.enable[s] && !stream_quiet[s] && m > open_cycle && in_ready[s] !== 1'b1) begin
+        if (!model.enable[s] && !stream_quiet[s] && !moving[s] && m > open_cycle && in_ready[s] !== 1'b1) begin
           fail($sformatf("in_ready of disabled stream %0d is low", s));
         end
       end
@@ -585,6 +598,21 @@ module helston_smt_tb;
     int stream;
     id = id_of(data);
     stream = stream_of(data);
+    if (moving_data.exists(id)) begin
+      if (moving_data[id] != data) begin
+        fail($sformatf("late beat holds an unknown event %h", data));
+      end
+      if (moving_late.exists(id) || moving_frame.exists(id)) begin
+        fail($sformatf("late event %0d sent twice", id));
+      end
+      if (id <= last_late_id[stream]) begin
+        fail($sformatf("late singles of stream %0d leave out of arrival order", stream));
+      end
+      moving_late[id] = 1;
+      stream_seen[stream]++;
+      last_late_id[stream] = id;
+      return;
+    end
     if (!model.singles.exists(id) || model.singles[id].data != data) begin
       fail($sformatf("late beat holds an unknown event %h", data));
       return;
@@ -635,6 +663,21 @@ module helston_smt_tb;
         fail($sformatf("keys out of order in frame %0d", frame));
       end
       previous = position;
+      if (moving_data.exists(id)) begin
+        if (moving_data[id] != data) begin
+          fail($sformatf("frame %0d holds an event that was never accepted: %h", frame, data));
+        end
+        if (moving_late.exists(id) || moving_frame.exists(id)) begin
+          fail($sformatf("event %0d sent twice", id));
+        end
+        moving_frame[id] = frame;
+        moving_carried[id] = frame_carried[i];
+        stream_seen[stream_of(data)]++;
+        if (frame_carried[i]) begin
+          carried_seen[stream_of(data)]++;
+        end
+        continue;
+      end
       if (!model.singles.exists(id) || model.singles[id].data != data) begin
         fail($sformatf("frame %0d holds an event that was never accepted: %h", frame, data));
         return;
@@ -705,6 +748,18 @@ module helston_smt_tb;
     if (reset_active) begin
       return;
     end
+    if (data[15:0] == 0) begin
+      idle_cycle[stream] = at;
+    end
+    if (moving[stream]) begin
+      if (data[15:0] == 0) begin
+        fail($sformatf("stream %0d sent an idle marker while its ENABLE change was on its way", stream));
+      end
+      moving_ids[stream].push_back(id_of(data));
+      moving_data[id_of(data)] = data;
+      moving_cycle[id_of(data)] = at;
+      return;
+    end
     if (!model.enable[stream]) begin
       discarded[stream]++;
       return;
@@ -729,7 +784,7 @@ module helston_smt_tb;
         in_valid[s] = 0;
         void'(offer_queue[s].pop_front());
       end
-      if (!in_valid[s] && offer_queue[s].size() > 0 && !stream_quiet[s]) begin
+      if (!in_valid[s] && offer_queue[s].size() > 0 && !stream_quiet[s] && cycle + 2 >= offer_from[s]) begin
         if ($urandom_range(99) < offer_rate[s]) begin
           in_valid[s] = 1;
           in_data[64 * s +: 64] = offer_queue[s][0];
@@ -949,6 +1004,21 @@ module helston_smt_tb;
 
     task automatic ring_read(logic [7:0] address, output logic [31:0] value);
       ring_access(OP_READ, 0, address, 32'hA5A5_5A5A, value);
+    endtask
+
+    // Snapshot of the counters, polled until STATUS bit 0 clears
+    task automatic take_snapshot(logic [31:0] data, output logic [31:0] status);
+      int polls;
+      ring_write(REG_SNAPSHOT, data);
+      status = 1;
+      polls = 0;
+      while (status[0] && polls < 100) begin
+        ring_read(REG_STATUS, status);
+        polls++;
+      end
+      if (status[0]) begin
+        fail("STATUS bit 0 never cleared after a snapshot");
+      end
     endtask
 
     task automatic ring_expect(logic [7:0] address);
@@ -1191,20 +1261,10 @@ module helston_smt_tb;
       logic [7:0] addresses[$];
       logic [31:0] values[$];
       logic [31:0] status;
-      int polls;
       int closed_low;
       int closed_high;
 
-      ring_write(REG_SNAPSHOT, $urandom());
-      polls = 0;
-      status = 1;
-      while (status[0] && polls < 100) begin
-        ring_read(REG_STATUS, status);
-        polls++;
-      end
-      if (status[0]) begin
-        fail("STATUS bit 0 never cleared after a snapshot");
-      end
+      take_snapshot($urandom(), status);
       if (status[31:1] != 0) begin
         fail($sformatf("STATUS reads %h", status));
       end
@@ -1389,6 +1449,7 @@ module helston_smt_tb;
         "credits": test_credits();
         "wrap": test_wrap();
         "enable": test_enable();
+        "enable_traffic": test_enable_traffic();
         "reset_core": test_reset_core();
         "reset_ring": test_reset_ring();
         "ring": test_ring();
@@ -2156,6 +2217,393 @@ module helston_smt_tb;
       end
     endtask
 
+    // ENABLE AND DISABLE IN TRAFFIC
+    // The configuration transfer repeats every three clk_ring cycles, so a write whose last byte lands
+    // at the same ring edge modulo 3 reaches the data path a fixed time after it is queued. The write
+    // is also queued so that the given number of cycles after it falls on a clk_div2 edge.
+    task automatic queue_aligned_write(logic [7:0] address, logic [31:0] data, int offset, output longint queued_cycle,
+                                       output int request);
+      do begin
+        @(negedge clk_ring);
+        #1.0;
+      end while (((ring_cycle + 7 - ring_release_cycle) % 3) != 0 || !div2_edge(cycle + offset));
+      queued_cycle = cycle;
+      request = queue_packet(OP_WRITE, 0, address, data, 6);
+    endtask
+
+    task automatic wait_egress_quiet();
+      int waited;
+      waited = 0;
+      while (cycle - last_beat_cycle < 120 && waited < 5000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (cycle - last_beat_cycle < 120) begin
+        fail("the egress never went quiet");
+      end
+    endtask
+
+    // One stream's counters, read through a snapshot once its traffic is over
+    task automatic read_stream_counters(int stream, output logic [31:0] values[$]);
+      logic [7:0] addresses[$];
+      logic [31:0] status;
+      take_snapshot(0, status);
+      addresses = '{REG_SINGLES + 8'(stream), REG_LATE + 8'(stream), REG_CARRIED + 8'(stream),
+                    REG_DROPPED + 8'(stream)};
+      ring_read_block(addresses, values);
+    endtask
+
+    // The lane takes an ENABLE change at one edge, so the singles that it decided, which SINGLES
+    // counts, are the first of the transfers when the stream is disabled and the last when it is
+    // enabled. Each one it took is late when its frame closed without the stream. Otherwise the first
+    // C fill the stream's chunk, the next C are carried and the rest are dropped.
+    longint first_taken_cycle;
+
+    task automatic settle_moving(int stream, longint frame, bit enabling, bit late, output int taken);
+      logic [31:0] values[$];
+      int ids[$];
+      int first;
+      string change;
+
+      ids = moving_ids[stream];
+      change = enabling ? "was set" : "was cleared";
+      read_stream_counters(stream, values);
+      taken = int'(values[0]) - bench_singles[stream];
+      if (taken < 0 || taken > ids.size()) begin
+        fail($sformatf("SINGLES[%0d] rose by %0d over %0d transfers while ENABLE %s", stream, taken, ids.size(),
+                       change));
+        return;
+      end
+      if (enabling && taken == 0) begin
+        fail($sformatf("stream %0d took none of its %0d transfers after ENABLE %s", stream, ids.size(), change));
+        return;
+      end
+      first = enabling ? ids.size() - taken : 0;
+      first_taken_cycle = (taken > 0) ? moving_cycle[ids[first]] : -1;
+
+      foreach (ids[i]) begin
+        int id;
+        int k;
+        string expected;
+        string seen;
+        id = ids[i];
+        k = i - first;
+        expected = "nothing";
+        if (k >= 0 && k < taken) begin
+          if (late) begin
+            expected = "a late beat";
+          end else if (k < chunk_events) begin
+            expected = $sformatf("frame %0d", frame);
+          end else if (k < 2 * chunk_events) begin
+            expected = $sformatf("frame %0d carried", frame + 1);
+          end
+        end
+        seen = "nothing";
+        if (moving_late.exists(id)) begin
+          seen = "a late beat";
+        end else if (moving_frame.exists(id)) begin
+          seen = $sformatf("frame %0d", moving_frame[id]);
+          if (moving_carried[id]) begin
+            seen = {seen, " carried"};
+          end
+        end
+        if (seen != expected) begin
+          fail($sformatf("stream %0d, ENABLE %s: transfer %0d of %0d (single %0d for frame %0d at core cycle %0d, %0d taken) left in %s, expected %s",
+                         stream, change, i, ids.size(), id, frame, moving_cycle[id], taken, seen, expected));
+          return;
+        end
+      end
+
+      bench_singles[stream] += taken;
+      if (late) begin
+        model.late_count[stream] += taken;
+      end else begin
+        if (taken > chunk_events) begin
+          model.carried_count[stream] += (taken > 2 * chunk_events) ? chunk_events : taken - chunk_events;
+        end
+        if (taken > 2 * chunk_events) begin
+          model.dropped_count[stream] += taken - 2 * chunk_events;
+        end
+      end
+      if (values[1] != model.late_count[stream] || values[2] != model.carried_count[stream] ||
+          values[3] != model.dropped_count[stream]) begin
+        fail($sformatf("stream %0d counts %0d late, %0d carried and %0d dropped, expected %0d, %0d and %0d", stream,
+                       values[1], values[2], values[3], model.late_count[stream], model.carried_count[stream],
+                       model.dropped_count[stream]));
+      end
+      foreach (ids[i]) begin
+        moving_data.delete(ids[i]);
+        moving_cycle.delete(ids[i]);
+        moving_frame.delete(ids[i]);
+        moving_carried.delete(ids[i]);
+        moving_late.delete(ids[i]);
+      end
+      moving_ids[stream].delete();
+    endtask
+
+    // ENABLE[stream] is cleared while the stream's singles for frame, which only it holds open, wait
+    // behind the other lanes' writes. Each other lane has (stream - t) mod C singles in frame + 1
+    // already, so every lane's burst asks for the bank that the stream writes at the same edge.
+    task automatic disable_round(int stream, longint frame, int offset, output int taken);
+      longint queued_cycle;
+      int request;
+      bit done;
+      int waited;
+      longint spacing;
+
+      for (int t = 0; t < 8; t++) begin
+        int ahead;
+        if (t == stream) begin
+          continue;
+        end
+        ahead = (stream - t + 8 * chunk_events) % chunk_events;
+        push_single(t, frame * frame_length + $urandom_range(int'(frame_length) - 1));
+        push_idle(t, (frame + 1) * frame_length);
+        for (int i = 0; i < ahead; i++) begin
+          push_single(t, (frame + 1) * frame_length + 1 + i);
+        end
+      end
+      wait_offers_idle();
+      wait_cycles(40);
+
+      moving[stream] = 1;
+      model.disable_stream(stream);
+      queue_aligned_write(REG_ENABLE, 32'hFF & ~(32'd1 << stream), offset, queued_cycle, request);
+      spacing = (frame_length - 2) / (2 * chunk_events);
+      for (int t = 0; t < 8; t++) begin
+        offer_from[t] = queued_cycle + offset;
+        if (t == stream) begin
+          for (int i = 0; i < 2 * chunk_events; i++) begin
+            push_single(t, frame * frame_length + 1 + i * spacing);
+          end
+        end else begin
+          for (int i = (stream - t + 8 * chunk_events) % chunk_events; i < chunk_events; i++) begin
+            push_single(t, (frame + 1) * frame_length + 100 + i);
+          end
+          push_idle(t, (frame + 2) * frame_length);
+        end
+      end
+      wait_request(request, done);
+      if (!done) begin
+        fail("the ENABLE write never came back");
+      end
+      shadow_write(REG_ENABLE, 32'hFF & ~(32'd1 << stream));
+
+      // The change has reached the lane long before the stream is let go
+      waited = 0;
+      while ((in_valid[stream] || offer_queue[stream].size() > 0 || cycle < queued_cycle + 300) && waited < 5000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (in_valid[stream] || offer_queue[stream].size() > 0) begin
+        fail($sformatf("stream %0d never finished its transfers after ENABLE was cleared", stream));
+      end
+      moving[stream] = 0;
+      stream_quiet[stream] = 1;
+      wait_offers_idle();
+      wait_frames_sent(frame + 1);
+      wait_egress_quiet();
+      settle_moving(stream, frame, 0, 0, taken);
+      for (int t = 0; t < 8; t++) begin
+        offer_from[t] = 0;
+      end
+    endtask
+
+    // ENABLE[stream] is set while the closer's transfer closes frame, and the stream offers singles
+    // for that frame in every clk_div2 cycle before and after. The closer then places a single in the
+    // next frame, which must wait for the stream.
+    task automatic enable_round(int stream, int closer, longint frame, int offset, output bit late,
+                                output longint actual, output longint first_taken);
+      longint queued_cycle;
+      int request;
+      int taken;
+      bit done;
+      int waited;
+      longint spacing;
+
+      for (int t = 0; t < 8; t++) begin
+        if (t == stream) begin
+          continue;
+        end
+        push_single(t, frame * frame_length + $urandom_range(int'(frame_length) / 2));
+        if (t != closer) begin
+          push_idle(t, (frame + 1) * frame_length);
+        end
+      end
+      wait_offers_idle();
+      wait_cycles(40);
+
+      moving[stream] = 1;
+      stream_quiet[stream] = 0;
+      queue_aligned_write(REG_ENABLE, 32'hFF, offset, queued_cycle, request);
+      spacing = (frame_length - 2) / 60;
+      offer_from[stream] = queued_cycle + 50;
+      for (int i = 0; i < 60; i++) begin
+        push_single(stream, frame * frame_length + 1 + i * spacing);
+      end
+      offer_from[closer] = queued_cycle + offset;
+      push_idle(closer, (frame + 1) * frame_length + $urandom_range(int'(frame_length) / 4));
+      push_single(closer, (frame + 1) * frame_length + frame_length / 2 + $urandom_range(int'(frame_length) / 4));
+      wait_request(request, done);
+      if (!done) begin
+        fail("the ENABLE write never came back");
+      end
+      shadow_write(REG_ENABLE, 32'hFF);
+
+      // A frame that closed without the stream has left by now
+      waited = 0;
+      while ((in_valid[stream] || offer_queue[stream].size() > 0 || cycle < queued_cycle + 420) && waited < 5000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (in_valid[stream] || offer_queue[stream].size() > 0) begin
+        fail($sformatf("stream %0d never finished its transfers after ENABLE was set", stream));
+      end
+      actual = idle_cycle[closer] - queued_cycle;
+      late = model.last_frame_sent >= frame;
+      moving[stream] = 0;
+      model.enable[stream] = 1;
+      model.watermark_low[stream] = (late ? frame + 1 : frame) * frame_length;
+      model.watermark_high[stream] = model.watermark_low[stream];
+      push_markers(frame + 2);
+      wait_offers_idle();
+      wait_frames_sent(frame + 1);
+      wait_egress_quiet();
+      settle_moving(stream, frame, 1, late, taken);
+      first_taken = first_taken_cycle - queued_cycle;
+      for (int t = 0; t < 8; t++) begin
+        offer_from[t] = 0;
+      end
+    endtask
+
+    // Each round disables one stream in traffic and then enables it around a close. A first pass steps
+    // both changes coarsely, and a second steps through every core cycle around the point where the
+    // outcome turns over.
+    task automatic test_enable_traffic();
+      longint frame;
+      int round;
+      int enable_plan[$];
+      int disable_plan[$];
+      longint enable_actual[$];
+      bit enable_late[$];
+      int disable_offset[$];
+      int disable_taken[$];
+      longint late_high;
+      longint placed_low;
+      int full_high;
+      int none_low;
+      int partial;
+      longint taken_low;
+      longint taken_high;
+
+      credit_mode = 0;
+      set_rates(100, 100);
+      start_grid($urandom(), 0);
+      push_markers(1);
+      wait_offers_idle();
+      frame = 1;
+
+      for (int k = 0; k < 16; k++) begin
+        enable_plan.push_back(50 + 8 * k);
+        disable_plan.push_back(30 + 8 * k);
+      end
+      round = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        int rounds;
+        rounds = (enable_plan.size() > disable_plan.size()) ? enable_plan.size() : disable_plan.size();
+        for (int i = 0; i < rounds; i++) begin
+          int stream;
+          int closer;
+          int taken;
+          bit late;
+          longint actual;
+          longint first_taken;
+          stream = round % 8;
+          closer = (stream + 1 + (round / 8) % 7) % 8;
+
+          disable_round(stream, frame, disable_plan[i % disable_plan.size()], taken);
+          disable_offset.push_back(disable_plan[i % disable_plan.size()]);
+          disable_taken.push_back(taken);
+          enable_round(stream, closer, frame + 2, enable_plan[i % enable_plan.size()], late, actual, first_taken);
+          enable_actual.push_back(actual);
+          enable_late.push_back(late);
+          if (trace) begin
+            note($sformatf("round %0d stream %0d: disable at +%0d took %0d; close at +%0d by stream %0d %s, first single taken at +%0d",
+                           round, stream, disable_plan[i % disable_plan.size()], taken, actual, closer,
+                           late ? "late" : "placed", first_taken));
+          end
+          if (round == 0 || first_taken < taken_low) begin
+            taken_low = first_taken;
+          end
+          if (round == 0 || first_taken > taken_high) begin
+            taken_high = first_taken;
+          end
+          frame += 4;
+          round++;
+        end
+
+        // Where the outcomes turn over
+        late_high = -1;
+        placed_low = -1;
+        foreach (enable_actual[j]) begin
+          if (enable_late[j]) begin
+            if (enable_actual[j] > late_high) begin
+              late_high = enable_actual[j];
+            end
+          end else if (placed_low < 0 || enable_actual[j] < placed_low) begin
+            placed_low = enable_actual[j];
+          end
+        end
+        full_high = -1;
+        none_low = -1;
+        partial = 0;
+        foreach (disable_offset[j]) begin
+          if (disable_taken[j] == 2 * chunk_events && disable_offset[j] > full_high) begin
+            full_high = disable_offset[j];
+          end
+          if (disable_taken[j] == 0 && (none_low < 0 || disable_offset[j] < none_low)) begin
+            none_low = disable_offset[j];
+          end
+          if (disable_taken[j] > 0 && disable_taken[j] < 2 * chunk_events) begin
+            partial++;
+          end
+        end
+        if (late_high < 0 || placed_low < 0) begin
+          fail($sformatf("the closes fell only on one side of the ENABLE change (late up to +%0d, placed from +%0d)",
+                         late_high, placed_low));
+        end
+        if (full_high < 0 || none_low < 0) begin
+          fail("the bursts fell only on one side of the ENABLE change");
+        end
+        if (pass == 0) begin
+          enable_plan.delete();
+          for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+            for (longint o = late_high - 6; o <= placed_low + 6; o++) begin
+              enable_plan.push_back(int'(o));
+            end
+          end
+          disable_plan.delete();
+          for (int o = full_high - 2; o <= none_low + 2; o++) begin
+            disable_plan.push_back(o);
+          end
+        end
+      end
+      if (partial == 0) begin
+        fail("no ENABLE clear cut a stream's burst");
+      end
+
+      note({$sformatf("enable: %0d rounds, closing transfers from +%0d to +%0d cycles after the write was queued, ",
+                      enable_actual.size(), enable_actual.min()[0], enable_actual.max()[0]),
+            $sformatf("late up to +%0d, placed from +%0d, first single taken from +%0d to +%0d", late_high,
+                      placed_low, taken_low, taken_high)});
+      note($sformatf("disable: %0d rounds, bursts from +%0d to +%0d, all taken up to +%0d, none from +%0d, part taken in %0d rounds",
+                     disable_offset.size(), disable_offset.min()[0], disable_offset.max()[0], full_high, none_low,
+                     partial));
+      push_markers(frame + 1);
+      drain();
+      check_counters();
+    endtask
+
     // CORE RESET
     task automatic test_reset_core();
       // Every length modulo 4 at and near the minimum, asserted at each phase of clk_div4, in mid-traffic
@@ -2649,6 +3097,9 @@ module helston_smt_tb;
       transferred[i] = 0;
       stream_quiet[i] = 0;
       last_late_id[i] = 0;
+      offer_from[i] = 0;
+      idle_cycle[i] = 0;
+      moving[i] = 0;
     end
     shadow_defaults();
     chunk_events = 8;
