@@ -37,17 +37,27 @@ unit-timing:
 
 # SIGN-OFF
 # The flow to GDS from the committed files, the sign-off command in both modes with its figures recorded in
-# runs/signoff.csv, and the project's own checks on the final database. Every step runs, and the target fails after
-# the last one if any step failed.
+# runs/signoff.csv, the flow's corner reports and the project's own checks on the final database. Every step runs
+# however the ones before it ended, and the target fails after the last one if any step failed.
 SIGNOFF_CORES ?= 8
 
-signoff: final
+signoff: $(FLOW_BUILD)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k checks CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/eco.spef || status=1; \
+	$(MAKE) -k corners || status=1; \
+	$(MAKE) -k checks CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/$(FINAL_FROM).spef || status=1; \
 	$(MAKE) check-scan SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) check-fourstate || status=1; \
 	exit $$status
+
+# WORST PATHS
+# The worst paths of each mode, corner and check from the sign-off's timing reports, for the run records.
+SIGNOFF_TIMING ?= build/signoff/helston_smt/timing
+WORST_PATHS ?= build/worst_paths.txt
+
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_TIMING) $(WORST_PATHS)
 
 # CONTINUOUS INTEGRATION
 ci: check-function legalize check-floorplan check-early

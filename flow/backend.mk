@@ -5,16 +5,31 @@ $(eval $(call flow_stamp,cts,$(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(FLOW_
 $(eval $(call flow_stamp,global_route,$(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,route_hold,$(FLOW_BUILD)/global_route.odb flow/route_hold.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl flow/routing_layers.tcl \
+  flow/route_checks.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef \
+  flow/eco_repair.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/eco_repair.odb flow/eco.tcl flow/routing_layers.tcl flow/route_checks.tcl \
   $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef flow/eco.tcl \
-  flow/routing_layers.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/eco.odb flow/finish.tcl scripts/merge_gds.py $(FLOW_SETTINGS)))
+# The final views come from the ECO's database. FINAL_FROM = detail_route takes the routed database as the router
+# left it, for a pass that leaves the ECO out.
+FINAL_FROM ?= eco
+export FINAL_FROM
+$(eval $(call flow_stamp,finish,$(FLOW_BUILD)/$(FINAL_FROM).odb flow/finish.tcl scripts/merge_gds.py \
+  $(FLOW_SETTINGS),$(FINAL_FROM)))
 
-BACKEND_STAGES := cts global_route route_hold detail_route eco
+BACKEND_STAGES := cts global_route route_hold detail_route eco_repair eco
 
 # The hold stage is the one session at the fast corner. The setting is private, since make would otherwise pass it
 # to every stage that it builds on the way there.
 $(FLOW_BUILD)/route_hold.odb: private export FLOW_CORNER = FF
+
+# ALLOCATOR
+# The detailed router holds the workers of a whole checkerboard colour at once. glibc's allocator kept that memory
+# after each colour, and the router reached 45 GB at 8 threads, where the 48 GB machine ends it. jemalloc (Debian's
+# libjemalloc2) returns it after each colour. Both routing sessions load no constraints.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/eco.odb: private export LD_PRELOAD = $(JEMALLOC)
+$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/eco.odb: | $(JEMALLOC)
 
 .PHONY: $(BACKEND_STAGES) final
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage).odb))
@@ -25,16 +40,18 @@ $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 	FLOW_DATABASE=$< FLOW_SPEF=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/extract_$*.log flow/extract.tcl
 
 # CORNERS
-# Clock insertion, spread and slack of the repaired routes at each corner, one corner a session, on the ECO's
-# extracted parasitics.
+# Clock insertion, spread and slack of the final routes at each corner, one corner a session, on their extracted
+# parasitics.
 CORNER_REPORTS := $(foreach corner,SS FF,$(FLOW_BUILD)/reports/corner_$(corner).log)
 
 .PHONY: corners
 corners: $(CORNER_REPORTS)
 
-$(FLOW_BUILD)/reports/corner_%.log: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef flow/corner_report.tcl
+$(FLOW_BUILD)/reports/corner_%.log: $(FLOW_BUILD)/$(FINAL_FROM).odb $(FLOW_BUILD)/$(FINAL_FROM).spef \
+  flow/corner_report.tcl
 	@mkdir -p $(@D)
-	FLOW_CORNER=$* FLOW_DATABASE=$< FLOW_SPEF=$(FLOW_BUILD)/eco.spef $(OPENROAD_STAGE) -log $@.new flow/corner_report.tcl
+	FLOW_CORNER=$* FLOW_DATABASE=$< FLOW_SPEF=$(FLOW_BUILD)/$(FINAL_FROM).spef $(OPENROAD_STAGE) -log $@.new \
+	  flow/corner_report.tcl
 	mv $@.new $@
 
 # FINAL VIEWS

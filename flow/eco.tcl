@@ -1,82 +1,27 @@
 source flow/common.tcl
-read_db $flow_build/detail_route.odb
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-check_constraints func
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_propagated_clock [all_clocks]
-file mkdir $flow_build/reports
-set block [ord::get_db_block]
-source flow/routing_layers.tcl
+source flow/route_checks.tcl
+read_db $flow_build/eco_repair.odb
 
-# EXTRACTED PARASITICS
-# The routed database's parasitics come from a session of its own, since extraction drops the router's patches.
-read_spef $flow_build/detail_route.spef
-
-proc violations {} {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set electrical [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]
-  utl::info FLW 100 [format "worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew, capacitance or fanout \
-    violations" $setup $hold $electrical]
-  expr {$setup < 0 || $hold < 0 || $electrical > 0}
-}
-
-report_tns
-if {![violations]} {
-  utl::info FLW 101 "nothing to repair"
-  file copy -force $flow_build/detail_route.odb $flow_build/eco.odb
+# NETS TO ROUTE
+# The repair session lists the nets whose wires it removed. With none, the routed database stands as it is.
+set nets_file [open $flow_build/reports/eco_nets.txt]
+set nets [split [string trim [read $nets_file]] "\n"]
+close $nets_file
+if {![llength $nets]} {
+  utl::info FLW 104 "no nets to route again"
+  file copy -force $flow_build/eco_repair.odb $flow_build/eco.odb
   exit
 }
+utl::info FLW 105 "[llength $nets] nets to route again"
 
-# REPAIR
-# The test ports are freed for electrical repair, as at global routing. Cells that repair adds or resizes, and the
-# cells that legalization moves for them, lose their wires and are routed again. Every other cell stays put.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
-set test_ports [get_ports {scan_mode scan_enable}]
-unset_case_analysis $test_ports
-repair_design -verbose
-set_case_analysis 0 $test_ports
-repair_setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
-
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 102 "[dict size $changed_nets] nets are routed again"
-global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
-detailed_route -output_drc $flow_build/reports/eco_drc.rpt -verbose 1
-if {[check_antennas -report_file $flow_build/reports/eco_antennas.rpt]} {
-  utl::error FLW 103 "antenna violations after the ECO route, see reports/eco_antennas.rpt"
-}
+# DETAILED ROUTE
+# As in the detailed routing stage, in a session without constraints. One iteration (iterations count from 0)
+# routes the removed wires. It passes over the whole layout however few nets changed, and the detailed routing
+# stage's first took 27 minutes.
+source flow/routing_layers.tcl
+detailed_route -output_drc $flow_build/reports/eco_drc.rpt -droute_end_iter 0 -verbose 1
 
 # CHECKS
-check_placement -verbose
-global_connect
-check_macros
-check_supplies
-check_endpoints func
+check_routes eco
 
 write_db $flow_build/eco.odb

@@ -1,5 +1,9 @@
 source flow/common.tcl
-read_db $flow_build/eco.odb
+set final_from eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set final_from $::env(FINAL_FROM)
+}
+read_db $flow_build/$final_from.odb
 set block [ord::get_db_block]
 
 # FILL
