@@ -41,3 +41,41 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# SCAN
+# The chains, their ports and the scan muxes come with the layout. The RTL declares the ports and ties scan_out low.
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement, and functional mode holds scan_enable and scan_mode low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.unit_rst[1]", "u_ring_bridge.config_ack", "u_ring_bridge.snapshot_ack", "u_ring_node.config_req", "u_ring_node.snapshot_req"]
+reason = "the core reset into clk_ring, and the toggles of the configuration and snapshot handshakes, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clock_reset.u_ring_reset_core_sync.first_stage", "u_clock_reset.u_ring_reset_ring_sync.first_stage"]
+reason = "ring_rst_n is asynchronous and is synchronized into clk_ring and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_hold_enable", "u_ring_node.config_hold_credits", "u_ring_node.config_hold_allowance"]
+to = ["u_ring_bridge.cfg_enable", "u_ring_bridge.cfg_credits", "u_ring_bridge.cfg_allowance"]
+reason = "the ring node holds the configuration while its request toggle crosses, and the bridge captures it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.snapshot_beats_out", "u_ring_bridge.snapshot_carried", "u_ring_bridge.snapshot_dropped", "u_ring_bridge.snapshot_frames_closed", "u_ring_bridge.snapshot_late", "u_ring_bridge.snapshot_late_queue_drops", "u_ring_bridge.snapshot_singles"]
+to = ["u_ring_node.read_value"]
+reason = "the bridge captures the snapshot at the edge that toggles its acknowledge and holds it until the next request, which the ring node sends only once the synchronized acknowledge has arrived"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.ring_out_data[5]"]
+to = ["scan_out"]
+reason = "the last flop of the ring clock's scan chain drives its scan_out, which is used only in shift mode, where clk_core drives the ring registers"

@@ -823,6 +823,7 @@ module helston_smt_tb;
     ring_byte_t sent;
     ring_byte_t drive;
     bit relaxed;
+    bit settling;
 
     // byte sampled at edge r-1 must leave at edge r+1
     sent = ring_history[(ring_cycle - 1) % 8];
@@ -830,7 +831,11 @@ module helston_smt_tb;
     if (ring_reset_active && ring_cycle >= ring_reset_cycle + 3 && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is high while ring_rst_n is in effect");
     end
-    if (!relaxed || ring_out_valid === 1'b1) begin
+
+    // ring_rst_n takes effect three ring edges after it falls, through its synchronizer and the output
+    // register, and the outputs before that hold the registers' power-up state
+    settling = ring_reset_active && ring_cycle < ring_reset_cycle + 3;
+    if (!settling && (!relaxed || ring_out_valid === 1'b1)) begin
       if (ring_out_valid !== sent.valid) begin
         fail($sformatf("ring_out_valid is %b, expected %b two ring cycles after the input", ring_out_valid, sent.valid));
       end else if (sent.valid) begin
