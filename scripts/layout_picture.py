@@ -4,12 +4,13 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: layout_picture.py DEF PNG [WIDTH]
+# usage: layout_picture.py DEF PNG [WIDTH [LAYERS]]
 if len(sys.argv) < 3:
-    sys.exit("usage: layout_picture.py DEF PNG [WIDTH]")
+    sys.exit("usage: layout_picture.py DEF PNG [WIDTH [LAYERS]]")
 def_file = sys.argv[1]
 png_file = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
+shown_layers = sys.argv[4].split(",") if len(sys.argv) > 4 else None
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_names = [
@@ -30,6 +31,17 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# Only the layers named, such as the routing layers of a routed design, whose cells' threshold layers would
+# otherwise cover the core.
+if shown_layers:
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        properties.visible = properties.source.split(" ")[0] in shown_layers
+        view.set_layer_properties(layer, properties)
+        layer.next()
+
 box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width()) + 20
 view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.04))
