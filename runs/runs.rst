@@ -130,3 +130,12 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 0 at global routing
      - 15,074 after iteration 2 of the FF-repaired round
      - 20,808 um2 of cells, 55%
+   * - first full pass, run J (First full pass)
+     - detailed routing stopped after four iterations, fill, GDS and the sign-off run in both modes; no
+       ECO
+     - -135.2 at SS, extracted
+     - -76.0
+     - 13.7 at SS, -9.1 at FF
+     - \-
+     - 5,377 router markers; sign-off DRC and 190 LVS shorts
+     - 19,451 um2 of cells, 55.2%

@@ -35,18 +35,24 @@
      - Placed timing closed, run J
    * - setup and hold at SS and FF, both modes, routed
      - no negative slack
-     - not run; on the global routes in func: setup -34.0 ps and hold +22.0 ps at SS, setup +167.6 ps
-       and hold +5.4 ps at FF
-     - First routed pass, run J
+     - func: setup -135.2 ps at SS (1,902 endpoints, TNS -76.0 ns), +59.1 ps at TT, +124.2 ps at FF; hold
+       +19.5 ps at SS, -9.1 ps at FF (21 endpoints). shift: hold -70.2 ps at SS, -62.2 ps at FF, on the
+       scan_in and in_data ports
+     - First full pass, run J, signoff run
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
-     - clk_core 404.2 ps at SS (286.8 FF), divided 409.5 ps, spread 44.4 ps at SS and 49.9 ps at FF,
-       on the global routes; 354.2 ps and skew 20.3 ps at most on the placement's wires
-     - First routed pass, run J; Placed timing closed, run J, make checks
+     - clk_core 450.3 ps at SS, 378.2 ps at TT, 340.9 ps at FF; clk_div2 453.9 ps and clk_div4 429.5 ps
+       at SS; skew 65.8 ps (clk_core), 71.0 ps (clk_div2) and 66.4 ps (clk_core to clk_div2) at SS, on
+       the extracted wires
+     - First full pass, run J, make checks
+   * - utilization, routed
+     - at most 70% (the project's own bound)
+     - 55.2% (19,451 um2 of cells and 1,358 um2 of register files in 37,707 um2)
+     - First full pass, run J, make checks
    * - SLVT share
      - at most 25% of cells
-     - 1.3% after placement (setup repair alone may take SLVT)
-     - Placed timing closed, run J
+     - 2.0% routed (2,771 of 140,392 cells)
+     - First full pass, run J, make checks
    * - static IR drop
      - at most 3% per rail
      - not run
