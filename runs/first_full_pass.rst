@@ -113,10 +113,15 @@ electrical   1,612 pins over the 320 ps slew limit at SS, the worst 494.9 ps; on
              against 23.04 fF
 ir           static drop 10.37% on VDD and 10.44% on VSS against 3%, at a register file of bank 2
              (estimate, the register files' power comes from their typical-only views)
+routing      39 of 42 rule items fail, such as 720 eolKeepOut markers on M2, 663 on M4 and 183 cut
+             spacing markers on V3, between x = 150 and 200 um
 drc          19 of 22 rules fail in the sampled windows, at the router's markers
 lvs          190 shorts, at the router's shorts
 passed       lock, size, design, bench, coverage, mutants, structure, placement, macros, grid, antenna,
-             power, parasitics, corners, clocks, sdc, constrained, exceptions
+             power, parasitics, corners, clocks, sdc, constrained, exceptions, goals (the verdict lists
+             most of these as failed, because their pending rows had nothing left to cover)
+record       15 figures written to ``runs/signoff.csv``, among them setup_slack_ns -0.13516,
+             hold_slack_ns -0.070155, power_mw 75.579 and wire_length_um 1.1557e+06
 ===========  ===========================================================================================
 
 Rows of ``signoff/pending`` for checks that now pass were removed. The worst paths of each mode and
