@@ -207,6 +207,16 @@ survivors (the marker flag in lanes 3 and 4). With run enable_traffic added, on 
   sends 40 late singles from every stream at once, which the late queue takes one every second cycle.
   The mutant overwrites queue entries, so stream 0's late singles leave out of order at every seed.
 
+Gate-level runs
+---------------
+
+The sign-off's gatesim check runs the bench on the synthesized and on the final netlist, from random
+register states. In the first full pass every run failed at 13 ns, because the ring check compared
+ring_out_valid with the bytes sent before ring_rst_n had taken effect. The check now waits the three ring
+edges that the reset takes through its synchronizer and the output register, as the reset check beside
+it does, and ``signoff run --only gatesim`` then passes all 24 runs on the netlists of that pass (runs,
+First full pass).
+
 Coverage
 --------
 
@@ -294,7 +304,6 @@ Limits of these checks:
 Not covered
 -----------
 
-- Gate-level simulation of the bench runs.
 - The exact choice between a late beat and a waiting frame at a frame boundary (Helston-SMT interface,
   Late beat rules). The bench checks that a late beat never falls inside a frame and that late beats leave
   four at a time while the queue drains, but not the turn taken at each boundary.
