@@ -23,8 +23,8 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
-# The project's own port budgets: the reset and the test ports in functional mode, half a clk_core period,
-# and every port in shift, against the 10 ns scan clock.
+# The project's own port budgets: the reset and the test ports in functional mode, at least half a clk_core
+# period (the ring chain's input has half a clk_ring period), and every port in shift, against the 10 ns scan clock.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
