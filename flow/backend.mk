@@ -7,8 +7,10 @@ $(eval $(call flow_stamp,route_hold,$(FLOW_BUILD)/global_route.odb flow/route_ho
 $(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl flow/routing_layers.tcl \
   flow/route_checks.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef \
-  flow/eco_repair.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/eco_repair.odb flow/eco.tcl flow/routing_layers.tcl flow/route_checks.tcl \
+  flow/eco_repair.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,hold_repair,$(FLOW_BUILD)/eco_repair.odb $(FLOW_BUILD)/detail_route.spef \
+  flow/hold_repair.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/routing_layers.tcl flow/route_checks.tcl \
   $(FLOW_SETTINGS)))
 # The final views come from the ECO's database. FINAL_FROM = detail_route takes the routed database as the router
 # left it, for a pass that leaves the ECO out.
@@ -17,19 +19,46 @@ export FINAL_FROM
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/$(FINAL_FROM).odb flow/finish.tcl scripts/merge_gds.py \
   $(FLOW_SETTINGS),$(FINAL_FROM)))
 
-BACKEND_STAGES := cts global_route route_hold detail_route eco_repair eco
+BACKEND_STAGES := cts global_route route_hold detail_route eco_repair hold_repair eco
 
-# The hold stage is the one session at the fast corner. The setting is private, since make would otherwise pass it
+# The hold stages are the sessions at the fast corner. The setting is private, since make would otherwise pass it
 # to every stage that it builds on the way there.
-$(FLOW_BUILD)/route_hold.odb: private export FLOW_CORNER = FF
+$(FLOW_BUILD)/route_hold.odb $(FLOW_BUILD)/hold_repair.odb: private export FLOW_CORNER = FF
+
+# HOLD REPAIR ON THE ROUTED WIRES
+# One session a mode, since each mode's constraints define clk_core's port differently. The shift session adds its
+# repairs to the func session's database.
+$(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
+	rm -f $@
+	FLOW_MODE=func $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/hold_repair_func.log flow/hold_repair.tcl
+	FLOW_MODE=shift $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/hold_repair_shift.log flow/hold_repair.tcl \
+	  || { rm -f $@; exit 1; }
+
+# ECO ROUTING
+# A try that stops on a pin without an access point (DRT-1231) adds the pin to a list, and the next try routes
+# that pin's net again as well. Four tries are allowed.
+ECO_ACCESS_PINS = $(FLOW_BUILD)/reports/eco_access_pins.txt
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	@mkdir -p $(FLOW_BUILD)/reports
+	rm -f $(ECO_ACCESS_PINS)
+	for attempt in 1 2 3 4; do \
+	  $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl && break; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(FLOW_BUILD)/logs/eco.log \
+	    | sed 's/^DRT-1231\] Pin //; s/ does not have access point$$//'); \
+	  test -n "$$pins" && test $$attempt -lt 4 || exit 1; \
+	  echo "$$pins" >> $(ECO_ACCESS_PINS); \
+	done
+	FLOW_MODE=shift FLOW_DATABASE=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_shift.log flow/check_mode.tcl \
+	  || { rm -f $@; exit 1; }
 
 # ALLOCATOR
 # The detailed router holds the workers of a whole checkerboard colour at once. glibc's allocator kept that memory
 # after each colour, and the router reached 45 GB at 8 threads, where the 48 GB machine ends it. jemalloc (Debian's
-# libjemalloc2) returns it after each colour. Both routing sessions load no constraints.
+# libjemalloc2) returns it after each colour. The routing sessions load no constraints.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/eco.odb: private export LD_PRELOAD = $(JEMALLOC)
-$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/eco.odb: | $(JEMALLOC)
+ROUTING_STAGES := $(foreach stage,detail_route eco,$(FLOW_BUILD)/$(stage).odb)
+$(ROUTING_STAGES): private export LD_PRELOAD = $(JEMALLOC)
+$(ROUTING_STAGES): | $(JEMALLOC)
 
 .PHONY: $(BACKEND_STAGES) final
 $(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage).odb))

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/route_checks.tcl
 read_db $flow_build/detail_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -7,7 +8,6 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_propagated_clock [all_clocks]
 file mkdir $flow_build/reports
 set block [ord::get_db_block]
-source flow/routing_layers.tcl
 
 # EXTRACTED PARASITICS
 # The routed database's parasitics come from a session of its own, since extraction drops the router's patches.
@@ -35,41 +35,17 @@ if {![violations]} {
 }
 
 # REPAIR
-# The test ports are freed for electrical repair, as at global routing. Cells that repair adds or resizes, and the
-# cells that legalization moves for them, lose their wires and are routed again. Every other cell stays put.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
-set test_ports [get_ports {scan_mode scan_enable}]
-unset_case_analysis $test_ports
-repair_design -verbose
-set_case_analysis 0 $test_ports
-repair_setup -verbose
+# Sizing, threshold swaps and pin swaps on the extracted wires, and hold buffers at SS. A net that repair creates
+# has no parasitics in this session, so setup repair adds no buffer here and electrical repair is left to the
+# stages before routing. The first ECO repaired slew here and put the smallest buffers (HB1xp67) on wires of
+# 40 fF, with slews up to 1,030 ps once routed. Buffering also reads the global routes, which the detailed router
+# has trimmed, and it stopped on a net whose guides reach 1 of its 10 pins (RSZ-0074).
+set before [start_eco_repair]
+repair_setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
-
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set changed_nets [finish_eco_repair $before $flow_build/reports/eco_congestion.rpt]
 utl::info FLW 102 "[dict size $changed_nets] nets are routed again"
-global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
 
 # CHECKS
 check_placement -verbose
