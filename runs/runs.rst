@@ -139,3 +139,12 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - \-
      - 5,377 router markers; sign-off DRC and 190 LVS shorts
      - 19,451 um2 of cells, 55.2%
+   * - ECO on the first pass, run J (ECO on the first pass)
+     - first ECO: repair at SS and FF and routing of 4,261 nets; second ECO: sizing at SS and hold
+       repair at FF
+     - -490.7 at SS, extracted, first ECO; -15.2 in the second ECO's repair
+     - -337.2, first ECO
+     - +5.0 at FF in the repairs
+     - \-
+     - 3,816 router markers, first ECO
+     - 650 hold buffers in shift, +0.3%

@@ -15,7 +15,8 @@
      - bench run latency, commit bdcb2d0
    * - outline
      - 4:1, 52% at the start
-     - core 387.94 x 97.20 um (37,707 um2), 52% at the floorplan, 54% after repair
+     - core 387.94 x 97.20 um (37,707 um2), die 390.10 x 99.36 um (38,760 um2), 52% at the floorplan,
+       54% after repair; 18,015.19 um2 synthesized at the RTL freeze (commit e83dd19)
      - Placed timing closed, run J
    * - placed cells
      - about 50,000
