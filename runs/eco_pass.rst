@@ -92,12 +92,29 @@ same wires, so they need no register stage, and the RTL is frozen (README, Statu
 in the repair's view runs into a merge node's comparison register
 (``u_merge_tree.gen_pair[0].u_node.b_before_a``).
 
+The ECO's routing took the 3,413 nets in one try, with the two pins above listed from the start. The
+markers fell from 14,319 and 5,851 to 5,526 in the first three iterations and to 4,013 in the fourth, and
+the stage counted 4,027 (peak 40.1 GB). The flow's extraction of the result, at SS:
+
+==========================  ====================  ====================  ====================
+figure                      first full pass       first ECO             second ECO
+==========================  ====================  ====================  ====================
+setup WNS                   -135.2 ps             -490.7 ps             -108.3 ps
+setup TNS                   -76.0 ns              -337.2 ns             -21.4 ns
+hold WNS                    +13.7 ps              +27.8 ps              +26.4 ps
+slew, cap, fanout misses    1,612, to 495 ps      840, to 1,030 ps      1,617, to 434 ps
+router markers              5,377                 3,816                 4,027
+==========================  ====================  ====================  ====================
+
+Setup is 93 ps worse than the repair's view. The nets on the resized cells were routed again, and the
+repair had judged them on the old wires. The hold repair's view was not checked at FF on the new wires.
+
 Not run or not checked
 ----------------------
 
 - A sign-off run on either ECO's result. The figures above are the repairs' own and the flow's
   extraction, and ``runs/signoff.csv`` still holds the first full pass's.
-- The second ECO's routing and extraction were still running when this record was written.
+- The second ECO's result at FF, its worst paths, and its final views and GDS.
 - Electrical repair on the routed database. The first full pass's 1,612 pins over the slew limit at SS
   remain, and they must be met before detailed routing.
 - The ECO's stages through ``make``. They ran by hand on the first pass's database, and the retry of the

@@ -140,11 +140,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 5,377 router markers; sign-off DRC and 190 LVS shorts
      - 19,451 um2 of cells, 55.2%
    * - ECO on the first pass, run J (ECO on the first pass)
-     - first ECO: repair at SS and FF and routing of 4,261 nets; second ECO: sizing at SS and hold
-       repair at FF
-     - -490.7 at SS, extracted, first ECO; -15.2 in the second ECO's repair
-     - -337.2, first ECO
-     - +5.0 at FF in the repairs
+     - first ECO: repair at SS and FF, routing of 4,261 nets; second ECO: sizing at SS, hold repair at
+       FF, routing of 3,413 nets
+     - -490.7 (first ECO), -108.3 (second ECO), at SS, extracted
+     - -337.2, -21.4
+     - +27.8, +26.4 at SS
      - \-
-     - 3,816 router markers, first ECO
+     - 3,816 and 4,027 router markers
      - 650 hold buffers in shift, +0.3%
