@@ -75,3 +75,7 @@ min = 975
 [[goal]]
 figure = "bench_close_to_beat_cycles"          # FIGURE close_to_beat_cycles, latency run
 max = 32
+
+[[goal]]
+figure = "die_area_um2"                        # outline frozen with the RTL: die 390.096 x 99.360 um
+max = 38760
