@@ -34,6 +34,7 @@ unit-timing:
 -include protocol/model.mk
 -include verif/verif.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # SIGN-OFF
 # The flow to GDS from the committed files, the sign-off command in both modes with its figures recorded in
@@ -60,7 +61,7 @@ worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_TIMING) $(WORST_PATHS)
 
 # CONTINUOUS INTEGRATION
-ci: check-function legalize check-floorplan check-early
+ci: check-function legalize check-floorplan check-early $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -340,7 +340,7 @@ step                                                   core cycles
 input buffer and decision (one clk_div2 cycle)         2
 capture in clk_core and crossbar                       2
 watermark compare and close                            2
-read request, address register, SRAM, data register   3
+read request, address register, SRAM, data register    3
 sorter, stream 0                                       4
 seven more chunks, one a cycle                         7
 three merge levels                                     3
@@ -392,6 +392,30 @@ L + 4 on both clocks. L follows the edge at which rst_n is first sampled high by
 Two outputs carry the phase to the neighbours. in_phase is a clk_div2 register that toggles at every
 clk_div2 edge after reset, and out_phase is a clk_div4 register that does the same. The aggregator and the
 matcher align their own dividers to them.
+
+Clock arrival differences
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divided clocks branch off clk_core's tree at their gates, so every transfer between clk_core and a
+divided clock sees the difference of two branches as skew. Between clk_core and each divided clock, at
+registers that exchange data, the skew must stay within 80 ps at every corner. The table of clock arrival
+differences in the runs (runs, Clock arrival differences) gives, for each direction and for SS, TT and
+FF, the late clock arrivals at the launching and capturing registers of every endpoint's worst setup and
+hold paths, and their difference, the capturing register's arrival less the launching register's.
+
+We read it as follows:
+
+- A group meets the target when its worst difference lies within 80 ps either way at all three corners.
+- A negative difference clocks the capturing register earlier than the launching one, which takes that
+  time from setup and gives it to hold. A positive difference does the reverse.
+- A small spread with a large worst difference means that a divided branch is early or late as a whole,
+  which the insertion delay of its gate can correct. A large spread means that the registers on one side
+  see unequal arrivals, which only balancing inside the trees corrects.
+- The slack columns already count the difference, the uncertainty and the derates. A group whose
+  difference meets the target while its slack fails is limited by its logic and wires, not by the trees.
+
+The table is a record for the hand-off. The project's clock checks judge the same register pairs against
+the limit, late against late and early against early.
 
 Resets
 ------

@@ -104,16 +104,16 @@ With propagated clocks and the post-tree repair, setup at SS is 46 ps short on t
 
 The project's checks on the tree database (``make -k checks``, placement wires, one corner a session):
 
-===========================================  ==========  ==========  ==========  ========
-figure (ps)                                  SS          TT          FF          limit
-===========================================  ==========  ==========  ==========  ========
-clk_core insertion                           354.2       277.2       235.1       350
-clk_core skew                                20.0        16.1        15.3        80
-clk_div2 insertion, skew                     357.4, 19.9 278.0, 18.9 235.4, 19.2 420, 80
-clk_div4 insertion, skew                     357.5, 21.7 276.6, 19.1 233.2, 19.1 420, 80
-clk_core to clk_div2, back                   19.4, 20.3  16.0, 16.3  14.2, 14.3  80
-clk_core to clk_div4, back                   19.2, 17.3  13.0, 11.1  11.6, 12.5  80
-===========================================  ==========  ==========  ==========  ========
+===========================================  ===========  ===========  ===========  =======
+figure (ps)                                  SS           TT           FF           limit
+===========================================  ===========  ===========  ===========  =======
+clk_core insertion                           354.2        277.2        235.1        350
+clk_core skew                                20.0         16.1         15.3         80
+clk_div2 insertion, skew                     357.4, 19.9  278.0, 18.9  235.4, 19.2  420, 80
+clk_div4 insertion, skew                     357.5, 21.7  276.6, 19.1  233.2, 19.1  420, 80
+clk_core to clk_div2, back                   19.4, 20.3   16.0, 16.3   14.2, 14.3   80
+clk_core to clk_div4, back                   19.2, 17.3   13.0, 11.1   11.6, 12.5   80
+===========================================  ===========  ===========  ===========  =======
 
 Only clk_core insertion at SS misses, by 4.2 ps, at a register file's clock pin. The clock arrival
 report, the clock-path slew at every corner and mode, utilization (SLVT share 1.7%) and the scan flush of all
