@@ -34,6 +34,7 @@ unit-timing:
 -include protocol/model.mk
 -include verif/verif.mk
 -include scripts/checks.mk
+-include scripts/gate_copies.mk
 -include scripts/handoff.mk
 
 # SIGN-OFF
@@ -48,6 +49,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) -k corners || status=1; \
 	$(MAKE) -k checks CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/$(FINAL_FROM).spef || status=1; \
 	$(MAKE) check-scan SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) check-gate-copies CHECK_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) check-fourstate || status=1; \
 	exit $$status
 

@@ -169,17 +169,25 @@ sizes and cuts are given there.
      - A stream disabled in traffic left the close condition at once, while its queue still held writes
        for open frames, which could then land in a frame already read.
      - serious
-     - Every lane entry carries the stream's enable, and frame control counts the stream until the last
-       entry that it delivered was sent disabled.
-     - message model; bench run enable
+     - Every lane entry carries the stream's enable, and frame control counts the stream while its ENABLE
+       register is set and until the last entry that the lane delivered was sent disabled. The stream
+       leaves the close condition at the edge that grants that entry, so a close can come two edges after
+       the grant of the stream's last write, one edge sooner than a close by a watermark. That write's
+       fill count then reaches R's row register at the edge that starts the read, with no edge to spare,
+       and its SRAM write has one edge to spare.
+     - message model; bench runs enable and enable_traffic
    * - M2
      - A stream enabled in traffic could judge a single on time for a frame that closed without it,
        because the floor reaches the lane through a register.
      - serious
-     - The lane takes an ENABLE change at its second clk_div2 edge, after W has taken the floor. The
-       pipeline model has no ENABLE writes, so this timing rests on the bench alone and stays listed as
-       a risk.
-     - bench run enable
+     - The lane samples frame control's ENABLE register at its first clk_div2 edge after the register
+       changes, and the floor of that edge holds every close made without the stream. The lane takes
+       transfers only from its second ENABLE register, so its first decision uses the floor of the next
+       clk_div2 edge. The decision sees every close up to two clk_core cycles after the last one that it
+       must see, a margin of one clk_div2 edge (1,777.8 ps), or three cycles in the other phase. On the
+       ring bridge's register the margin would be one clk_core cycle (888.9 ps). The pipeline model has
+       no ENABLE writes.
+     - bench runs enable and enable_traffic, which fails when the lanes take the ring bridge's register
    * - M3
      - With no stream enabled, frames closed with an empty condition and S ran ahead of detector time
        until the key order broke.

@@ -58,7 +58,9 @@ workload        every stream fills its chunk in every frame, frames offered fast
                 drained, no late single; prints FIGURE egress_events_per_kcycle
 latency         frames closed one at a time with the tree idle and credits free, some        C2
                 with one event and some wholly empty (which must send nothing); prints
-                FIGURE close_to_beat_cycles, the largest over the run
+                FIGURE close_to_beat_cycles, the largest over the run; then a single
+                granted one cycle before the watermark that closes its frame, which is
+                read at once
 ordering        random and equal keys, carries, late singles, a disabled and an idle          \-
                 stream, a random allowance, credits returned promptly, slowly or not at
                 all
@@ -87,7 +89,9 @@ enable_traffic  each stream in turn disabled while its singles for the open fram
                 behind the other lanes' writes to its bank, and enabled again around a
                 close made without it while it offers singles for that frame in every
                 clk_div2 cycle, each ENABLE write stepped by one core cycle around the
-                point where the outcome turns over
+                point where the outcome turns over; the cycles from closing transfer to
+                the stream's first single taken larger in every late round than in
+                every placed one
 reset_core      rst_n of every length modulo 4 at and near the minimum, asserted at each     R4, R5, C1,
                 phase of clk_div4 in mid-traffic and in saturated traffic, with ingress,     C5, R6
                 egress and ring asked in the first cycle after; a snapshot during rst_n;
@@ -117,6 +121,13 @@ seeds, run by hand from the same bench. The figures are egress_events_per_kcycle
 close_to_beat_cycles 32 (run latency). The latency figure was 30 until the sorter took a fourth cycle,
 and it is now at the limit.
 
+The bench with the write before its close in run latency and the ENABLE order in run enable_traffic,
+both described below, was run on the RTL of commit e83dd19, with the bench of commit 2ec0a69 and those
+changes. ``signoff run --only lock,design,bench -j 2`` passes all twelve runs (100 s with the build),
+with the same figures. Built by hand with Verilator, every run passes at width 4 over seeds 1 to 8,
+and runs latency and enable_traffic pass at widths 5 and 8 over seeds 1 to 4. The twelve runs take
+4.0 s together at seed 1, of which run latency takes 0.10 s.
+
 Run enable failed at first in most seeds: frames stopped closing once a stream was disabled. The fault
 was in the bench. Its traffic draws each stream's count of singles in a frame at random from zero up to
 the chunk width, so an enabled stream could send nothing in the run's last two frames, and its watermark
@@ -135,15 +146,44 @@ copy of the RTL put the closes of the late rounds from 9 cycles before its ENABL
 the same edge, and showed writes of the stream in its lane queue at that change in 19 of the disable
 rounds.
 
-The lanes take ENABLE from frame control's register. On a copy of the RTL with the lanes wired to the
-ring bridge's register instead, every run passes at seed 1, and enable_traffic at seeds 1 to 4. A trace
-of that copy shows why. In two rounds a close made without the stream falls in the clk_div2 edge at
-which the lane samples the change, so the lane samples the floor from before the close. The lane takes
-transfers into its input buffer only once its second ENABLE register holds the change, however, so its
-first decision comes two edges later, with a watermark that has taken the floor from after the close,
-and the single is late. The two wirings therefore cannot be told apart at the ports. Run
-enable_traffic fails on each of two other copies of the RTL, while runs ordering, window, late,
-credits, enable and reset_core pass on both:
+The lanes take ENABLE from frame control's register, which also decides the close. A close made
+without a newly enabled stream therefore comes before the lane's first sample of the change, and a
+close that waits for the stream comes at that sample or after it. The lane's first single follows its
+sample, and a close follows its closing transfer, by fixed numbers of cycles, so run enable_traffic
+now requires the cycles from the closing transfer to the first single taken to be larger in every
+round that left the stream late than in every round that waited for it. On the RTL they are 12 or
+more in the late rounds and at most 10 in the placed ones, at every seed from 1 to 8
+(``enable: first single taken from +12 cycles after the closing transfer in late rounds, up to +10 in
+placed rounds``).
+
+A copy of the RTL with the lanes wired to the ring bridge's register passed every run before this
+check. Its lanes sample the change one clk_core cycle sooner in half the phases, and in two rounds at
+the edge of a close made without the stream, so run enable_traffic now fails on it at seeds 1 to 4:
+``BENCH FAIL enable_traffic: ENABLE reached the lane no later against a close made without the stream
+than against one that waited for it: first single 10 cycles after the closing transfer in a late
+round, 10 in a placed round``. No single is misjudged on that copy. The lane takes transfers only once
+its second ENABLE register holds the change, and its first decision uses the floor of the clk_div2
+edge after its sample, which holds the close.
+
+The table gives the margin of the lane's first decision after an ENABLE set, for the worst phase of
+the change against clk_div2: the clk_core cycles from the last close that the decision must see to
+the last close that it can see. Frame control's register changes at some edge, and every close made
+without the stream is at that edge or before it. The lane's first sample comes one or two cycles
+later, and its first decision uses the floor of the clk_div2 edge after that.
+
+=======================  ==============  =====================================================
+lanes take ENABLE from   lane registers  margin
+=======================  ==============  =====================================================
+frame control (RTL)      two             2 clk_core cycles, one clk_div2 edge, 1,777.8 ps
+the ring bridge          two             1 clk_core cycle, 888.9 ps
+frame control            one             0, the last close is seen just in time
+the ring bridge          one             short by one cycle, run enable_traffic fails
+=======================  ==============  =====================================================
+
+A copy whose lanes take the change from frame control's register at their first edge passes every
+run at seed 1, and runs enable and enable_traffic at seeds 2 to 4, so no run fails without the lane's
+second ENABLE register. Run enable_traffic fails on each of two other copies of the RTL, while runs
+ordering, window, late, credits, enable and reset_core pass on both:
 
 - Lanes wired to the ring bridge's register that also take the change at their first edge:
   ``BENCH FAIL enable_traffic: stream 1, ENABLE was set: transfer 25 of 60 (single 2851 for frame 103
@@ -151,6 +191,41 @@ credits, enable and reset_core pass on both:
 - Frame control counting a stream only while its ENABLE bit is set: ``BENCH FAIL enable_traffic: stream
   0, ENABLE was cleared: transfer 0 of 8 (single 908 for frame 33 at core cycle 16827, 4 taken) left in
   nothing, expected frame 33``.
+
+Run latency ends with the case that the frame-slot pipeline model found at the end of the write path
+(Frame-slot protocol models, Deliberate breaks): a single granted one cycle before the watermark that
+closes its frame, and the frame read as soon as it closes. Stream 0's single for R is the first of its
+chunk, so it asks for bank 0, at the same edge as a single of every other lane for R + 1, whose
+watermarks are past R already. Bank 0 granted stream 0 last, so its arbiter takes the seven others
+first, and stream 0's closing idle marker, right behind the single in its queue, is granted in the
+next cycle. With the tree idle the close starts the read at once, and frame control reads stream 0's
+chunk first. R must send the single. A trace of frame control and the crossbar on a copy of the bench
+found this timing once in every run latency, at seeds 1 to 8 and at widths 4 and 8: at seed 1 and
+width 4 the single was granted at core cycle 7274, its watermark at 7275, and R closed and its first
+read started at 7277, with a fill count of 1 for stream 0.
+
+The fill counts decide which words of a read are valid. On copies of the RTL whose fill count updates
+take more registers, at width 4 over seeds 1 to 4:
+
+- two more registers: run latency fails, ``BENCH FAIL latency: frame 48, closed one cycle after the
+  grant of stream 0's single, never sent it``, and so it does at width 8. The bench of commit 2ec0a69
+  passes run latency on this copy.
+- one more register: run latency passes, since this path has the one edge to spare that the model
+  found.
+
+Run enable_traffic fails on both copies, because a disabled stream closes its frame sooner. The
+stream leaves the close condition at the edge that grants its disabled entry, and the frame can close
+at the next edge, two edges after the grant of the stream's last write, which is one edge sooner than
+a close by a watermark. The last write's fill count then reaches R's row register at the edge that
+starts the read, with no edge to spare. At seed 1 stream 0's last write of a burst was granted at core
+cycle 65980, its disabled entry at 65981, and R closed and was read at 65982. On the copy with one
+more register: ``BENCH FAIL enable_traffic: stream 0, ENABLE was cleared: transfer 0 of 8 (single 3572
+for frame 129 at core cycle 65973, 1 taken) left in nothing, expected frame 129``. The SRAM write
+itself has more room. On a copy with one more register between each bank's write register and its
+macro every run passes at seed 1. With two more only run enable_traffic fails at seed 1, and it fails
+at seeds 1 to 4 while run latency passes: ``BENCH FAIL enable_traffic: frame 129 holds key 06dca6cd of
+frame 113``, an old word of the slot. The write therefore reaches the SRAM with one edge to spare
+after a close by a disabled stream, and with two after a close by a watermark.
 
 The mutants check (``signoff run --only lock,design,bench,mutants``) first caught 26 of 30 mutants and
 17 of 20 control mutants. Three of its seven survivors now fail a run, each shown on a mutated copy of
@@ -194,7 +269,10 @@ stream's reset and bit 18 of BEATS_OUT, all described above.
 With the configuration copies, the split merge tree resets and the early leaf key (runs, Placed timing
 closed), the check again catches 28 of 30 mutants and 18 of 20 control mutants, with the same four
 survivors (the marker flag in lanes 3 and 4). With run enable_traffic added, on the RTL of commit
-2114117, it gives the same figures and the same four survivors.
+2114117, it gives the same figures and the same four survivors. With the write granted one cycle before its
+close added to run latency and the ENABLE order check added to run enable_traffic, on the RTL of commit
+e83dd19, ``signoff run --only lock,design,bench,mutants,coverage`` again catches 28 of 30 mutants and 18 of
+20 control mutants, with the same four survivors, and coverage passes.
 
 - The second register of the clock and reset unit's own reset pair stuck at 0. The port hold does not
   change, because the ring bridge clears the captured configuration in the same cycles and the hold
@@ -272,11 +350,22 @@ check                  input                                       result       
 ``check-scan``         ``build/flow/scan_stitch.odb``              SCAN PASS, 16 chains               2.8 min
 ``check-scan``         legalized placement of that database        SCAN PASS, 16 chains               2.7 min
 ``check-scan``         ``build/flow/detail_place.odb``             SCAN PASS, 16 chains               2.7 min
+``check-fourstate``    RTL of commit e83dd19                       FOURSTATE PASS, 4,404 samples,     9 s
+                                                                   no unknown
+``check-scan``         ``build/flow/final.odb``, first full pass   SCAN PASS, 16 chains               2.3 min
 =====================  ==========================================  =================================  =======
 
 The legalized placement was made from the same scan_stitch.odb by the legalize stage. All three databases
 hold 20,290 scan flops: chains 0 to 14 have 1,343 flops each, and chain 15 (the clk_ring
-registers) has 145. The traced lengths agree with those that scan stitching prints.
+registers) has 145. The traced lengths agree with those that scan stitching prints. The final database
+of the first full pass, from the RTL of commit e83dd19, holds 21,458 scan flops: chains 0 to 14 have
+1,421 each and chain 15 has 143, with no flop off a chain.
+
+``check-scan`` takes the final netlist as ``SCAN_DATABASE=build/flow/final.odb``, as ``make signoff``
+gives it, and the run above was made that way (``make check-scan SCAN_DATABASE=build/flow/final.odb
+VERIF_THREADS=2``). ``SCAN_NETLIST`` takes a netlist file as it is instead, such as ``final.v``.
+``check-fourstate`` simulates RTL only. ``FOURSTATE_RTL`` names a folder of RTL files, and no variable
+gives it a netlist, so it cannot run on the final netlist as it stands.
 
 Each check was seen to fail on a bad input:
 
@@ -293,13 +382,61 @@ Limits of these checks:
   unknown, so an unknown can vanish there. A removed reset of the egress packer's in_frame register is
   not seen, because every use of it is masked until it is first written.
 - Icarus compiles every RTL construct. It notes only that the always_comb blocks at ``ring_node.sv``
-  lines 229 and 311 become sensitive to the whole vector of a constant part-select, which changes no
-  result.
+  lines 229 and 311, and on the RTL of commit e83dd19 also at ``ingress_lane.sv`` lines 215 and 222,
+  become sensitive to the whole vector of a constant part-select, which changes no result.
 - The scan simulation has no delays. Before the clock tree is built the clocks reach every flop through
   at most a clock gate, and a race would show as a chain that is too short, never as a pass. Verilator
   was tried and rejected, because with the kit's flop primitives the pattern ran through about half of
-  each chain in one edge (677 shifts for 1,343 flops).
+  each chain in one edge (677 shifts for 1,343 flops). On the final netlist the clock passes the
+  tree's buffers and inverters, each a delta cycle in a simulation without delays, and a race there
+  would also make a chain too short.
 - Only the shift is checked, not capture, and not the timing of the scan enable tree.
+
+Clock gate copies
+-----------------
+
+The clock tree stage gives each of the ten clock gates of the clock and reset unit a copy in every
+region that holds enough of its registers, named after the original with the region
+(``u_clock_reset.u_div4_egress_gate.u_icg_north_4``). ``make check-gate-copies`` opens
+``CHECK_DATABASE`` (default the final database) in one OpenROAD session on two threads and holds every
+copy to its original:
+
+- ENA and SE come from the same signal as the original's, traced upstream through buffers and
+  inverters, with the same count of inversions. Repair buffers the enables after the copies are
+  made, so the nets at the pins differ.
+- CLK of every gate, original or copy, traces upstream through buffers and inverters to the clk_core
+  port with an even count of inversions.
+- All ten originals exist, every copy has its original, and no other clock gate is in the design.
+
+The check fails on any finding, a missing original or a clock that it cannot trace, and ends with one
+line. On the final database of the first full pass it found the ten originals and 36 copies in 7 s:
+``gate copies: 10 of 10 original gates, 36 copies, 0 findings, pass (build/flow/final.odb)``. The ENA
+pins of the 39 clk_div2 gates there sit on six different nets and those of the seven clk_div4 gates on
+three, each set buffered from one enable of the divide counter, and every SE pin comes from scan_mode
+through buffers.
+
+``make check-gate-copies-case`` makes a copy of the database (``tests/cases/gate_copy_enable.tcl``) in
+which the first copy by name takes its ENA from the clk_div4 gates' enable, and passes only on the
+check's line for that pin. On the first full pass it moved the ENA of
+``u_clock_reset.gen_div2_gate[0].u_gate.u_icg_north_5``: ``check-gate-copies: FAIL, ENA of
+u_clock_reset.gen_div2_gate\[0\].u_gate.u_icg_north_5 comes from net _008172_ (1 inversion), its
+original's from net _008171_ (1 inversion)``.
+
+The sign-off covers the copies only in part, as its help describes its checks. Its lvs holds the GDS to
+the database pin by pin, so it finds a copy wired in the layout otherwise than in the database, but
+not a database whose copy is on the wrong enable. Its equiv proves the final netlist equal to the
+synthesized one register by register, with each register's clock source and edge and with clock gates
+proved as enables, in functional mode with scan_mode and scan_enable held at 0. A copy on the wrong
+ENA, or with its clock through an odd count of inversions, would fail equiv. A copy whose SE is on
+another net that is 0 in functional mode would pass both, and only this check finds it.
+
+Protocol models
+---------------
+
+``make model-breaks`` runs the fifteen deliberate breaks of the frame-slot models, one at a time on
+one thread. On the models of commit 2ec0a69 each of the thirteen broken rules fails with the error
+that its patch expects, and the two changes within a margin pass, in 4 min 24 s with the models built
+(Frame-slot protocol models, Deliberate breaks).
 
 Not covered
 -----------
@@ -309,9 +446,12 @@ Not covered
   four at a time while the queue drains, but not the turn taken at each boundary.
 - ENABLE changes during the start step with transfers offered while the change is on its way. Run
   enable_traffic covers such transfers in traffic only.
-- Which of frame control's and the ring bridge's ENABLE registers the lanes take. No run can tell them
-  apart, because the lane's second ENABLE register leaves one clk_div2 edge of margin (see Results). The
-  order rests on the argument in the specification (Handshakes) and on that margin.
+- The lane's second ENABLE register. With the lanes on frame control's register a lane that takes
+  the change at its first edge still judges every single right, with no cycle to spare, so no run
+  fails without it (see Results).
+- Four-state simulation of a netlist. ``check-fourstate`` takes RTL only, and the final netlist is
+  simulated only by the sign-off's gatesim check, which starts from random states and from all ones
+  rather than from unknowns.
 - Counter bits above those that a short run reaches, such as bit 18 of BEATS_OUT. It needs 2^18 beats
   and so at least 2^20 core cycles (0.93 ms), and the specification gives no way to preset a counter.
 - The exact cycle at which in_ready falls under bank or late-queue contention, which the interface

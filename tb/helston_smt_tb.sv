@@ -1593,11 +1593,81 @@ module helston_smt_tb;
         end
         frame++;
       end
+
+      write_before_close(frame);
+      frame += 3;
       push_markers(frame + 2);
       drain();
       check_counters();
       note($sformatf("largest close to beat latency %0d cycles, frame %0d", worst, worst_frame));
       $display("FIGURE close_to_beat_cycles %0d", worst);
+    endtask
+
+    // WRITE GRANTED ONE CYCLE BEFORE ITS CLOSE
+    // Stream 0's single for frame + 1 asks for bank 0 at the same edge as a single of every other lane.
+    // Bank 0 granted stream 0 last, so its arbiter takes the seven others first, and the idle marker that
+    // closes frame + 1 is granted in the cycle after the single. The frame is read as soon as it closes,
+    // which is the tightest case of the write path, and it must hold the single.
+    task automatic write_before_close(longint frame);
+      int ahead[8];
+      int burst[8];
+      int id;
+      int waited;
+      longint start;
+
+      // Other lanes past frame + 1, their chunks of frame + 2 filled up to bank 0
+      for (int t = 1; t < 8; t++) begin
+        ahead[t] = (8 * chunk_events - t) % chunk_events;
+        push_idle(t, (frame + 2) * frame_length + allowance_ceiling);
+        for (int i = 0; i < ahead[t]; i++) begin
+          push_single(t, (frame + 2) * frame_length + allowance_ceiling + 1 + i);
+        end
+      end
+
+      // Bank 0's last grant
+      push_single(0, frame * frame_length + frame_length / 2);
+      push_idle(0, (frame + 1) * frame_length + allowance_ceiling);
+      wait_offers_idle();
+      wait_frames_sent(frame);
+      wait_egress_quiet();
+      if (frame_open || outstanding != 0) begin
+        fail("the egress was still busy before the burst");
+      end
+
+      // Burst at one clk_div2 edge, closing marker at the next
+      start = next_div2(cycle + 4);
+      for (int t = 0; t < 8; t++) begin
+        offer_from[t] = start;
+      end
+      id = next_id;
+      push_single(0, (frame + 1) * frame_length + frame_length / 2);
+      push_idle(0, (frame + 2) * frame_length + allowance_ceiling);
+      for (int t = 1; t < 8; t++) begin
+        burst[t] = next_id;
+        push_single(t, (frame + 2) * frame_length + allowance_ceiling + 100 + ahead[t]);
+      end
+      burst[0] = id;
+      wait_offers_idle();
+      foreach (burst[t]) begin
+        if (!model.singles.exists(burst[t]) || model.singles[burst[t]].cycle != start) begin
+          fail($sformatf("stream %0d's single of the burst was not taken at its edge", t));
+        end
+      end
+
+      waited = 0;
+      while (!last_beat.exists(frame + 1) && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!last_beat.exists(frame + 1) || !model.singles[id].seen) begin
+        fail($sformatf("frame %0d, closed one cycle after the grant of stream 0's single, never sent it", frame + 1));
+      end
+      for (int t = 0; t < 8; t++) begin
+        offer_from[t] = 0;
+      end
+      push_markers(frame + 3);
+      wait_offers_idle();
+      wait_frames_sent(frame + 2);
     endtask
 
     // ORDERING
@@ -2490,6 +2560,7 @@ module helston_smt_tb;
       int enable_plan[$];
       int disable_plan[$];
       longint enable_actual[$];
+      longint enable_taken[$];
       bit enable_late[$];
       int disable_offset[$];
       int disable_taken[$];
@@ -2500,6 +2571,8 @@ module helston_smt_tb;
       int partial;
       longint taken_low;
       longint taken_high;
+      longint late_lead;
+      longint placed_lead;
 
       credit_mode = 0;
       set_rates(100, 100);
@@ -2531,6 +2604,7 @@ module helston_smt_tb;
           disable_taken.push_back(taken);
           enable_round(stream, closer, frame + 2, enable_plan[i % enable_plan.size()], late, actual, first_taken);
           enable_actual.push_back(actual);
+          enable_taken.push_back(first_taken);
           enable_late.push_back(late);
           if (trace) begin
             note($sformatf("round %0d stream %0d: disable at +%0d took %0d; close at +%0d by stream %0d %s, first single taken at +%0d",
@@ -2597,10 +2671,34 @@ module helston_smt_tb;
         fail("no ENABLE clear cut a stream's burst");
       end
 
+      // The lanes sample frame control's ENABLE register, which also decides the close, so a close made
+      // without the stream comes before the lane's first sample and one that waits comes at it or after.
+      // The first single follows the sample, and the close follows its transfer, by fixed counts of
+      // cycles, so the cycles from closing transfer to first single are more in every late round than
+      // in every placed one. A lane on the ring bridge's register can sample at a close made without it.
+      late_lead = -1;
+      placed_lead = -1;
+      foreach (enable_actual[j]) begin
+        longint lead;
+        lead = enable_taken[j] - enable_actual[j];
+        if (enable_late[j] && (late_lead < 0 || lead < late_lead)) begin
+          late_lead = lead;
+        end
+        if (!enable_late[j] && lead > placed_lead) begin
+          placed_lead = lead;
+        end
+      end
+      if (late_lead <= placed_lead) begin
+        fail($sformatf("ENABLE reached the lane no later against a close made without the stream than against one that waited for it: first single %0d cycles after the closing transfer in a late round, %0d in a placed round",
+                       late_lead, placed_lead));
+      end
+
       note({$sformatf("enable: %0d rounds, closing transfers from +%0d to +%0d cycles after the write was queued, ",
                       enable_actual.size(), enable_actual.min()[0], enable_actual.max()[0]),
             $sformatf("late up to +%0d, placed from +%0d, first single taken from +%0d to +%0d", late_high,
                       placed_low, taken_low, taken_high)});
+      note($sformatf("enable: first single taken from +%0d cycles after the closing transfer in late rounds, up to +%0d in placed rounds",
+                     late_lead, placed_lead));
       note($sformatf("disable: %0d rounds, bursts from +%0d to +%0d, all taken up to +%0d, none from +%0d, part taken in %0d rounds",
                      disable_offset.size(), disable_offset.min()[0], disable_offset.max()[0], full_high, none_low,
                      partial));
