@@ -35,6 +35,7 @@ unit-timing:
 -include verif/verif.mk
 -include scripts/checks.mk
 -include scripts/gate_copies.mk
+-include flow/views.mk
 -include scripts/handoff.mk
 
 # SIGN-OFF
