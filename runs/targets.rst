@@ -14,14 +14,18 @@
      - 32
      - bench run latency, commit bdcb2d0
    * - outline
-     - 4:1, 52% at the start
+     - die at most 38,760 um2, frozen with the RTL (4:1, 52% at the start)
      - core 387.94 x 97.20 um (37,707 um2), die 390.10 x 99.36 um (38,760 um2), 52% at the floorplan,
        54% after repair; 18,015.19 um2 synthesized at the RTL freeze (commit e83dd19)
      - Placed timing closed, run J
+   * - register-file macros
+     - nine fakeregfile SRAMs (planned width of 8)
+     - five at a width of 4: four fakeregfile_128x64 frame banks and one fakeregfile_64x64 late queue
+     - Sizing of the chunk width; First full pass, run J
    * - placed cells
-     - about 50,000
-     - 132,723 synthesized cells, width 4
-     - Sizing of the chunk width; Placed timing closed, run J
+     - about 50,000 (planned)
+     - 140,392 standard cells routed, without fillers and taps; 132,723 synthesized at width 4
+     - Sizing of the chunk width; First full pass, run J, make checks
    * - clk_core setup at SS, placed
      - WNS no worse than -44 ps
      - -15 ps (TNS -0.015 ns, one endpoint) after electrical and setup repair
@@ -56,8 +60,9 @@
      - First full pass, run J, make checks
    * - static IR drop
      - at most 3% per rail
-     - not run
-     - \-
+     - 10.37% on VDD and 10.44% on VSS, at bank 2's register file (estimate: typical-only register file
+       power)
+     - First full pass, run J, signoff run
    * - early sign-off (constraints, exceptions, taps)
      - PARTIAL with no failure
      - 5 of 5 checks passed on the legalized global placement
