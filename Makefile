@@ -36,6 +36,7 @@ unit-timing:
 -include scripts/checks.mk
 -include scripts/gate_copies.mk
 -include flow/views.mk
+-include scripts/picture.mk
 -include scripts/handoff.mk
 
 # SIGN-OFF
