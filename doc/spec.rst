@@ -506,23 +506,30 @@ none ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The core is sized from the first synthesis, with every flop counted as SDFHx1 and the macros added, to be
-52% full at an aspect ratio of 4:1. Pins follow the data flow: ingress lanes 0 to 7 west to east along the
+The core was sized from the synthesis of the frozen RTL, with every flop counted as SDFHx1 and the macros
+added, to be 52% full at an aspect ratio of 4:1. The outline is frozen at that size: a core of 387.936 x
+97.200 um (360 rows of 7,184 sites) inside a die of 390.096 x 99.360 um. Pins follow the data flow: ingress lanes 0 to 7 west to east along the
 south edge, egress across the north edge, ring and test on the east edge, clock and reset on the west edge
 at mid-height.
 
 The frame banks stand in one row at mid-height in the middle of the block, as mirrored pairs whose pin
 edges face a shared channel of about 12 um, which holds each bank's write, address and read-data registers
 and their hold buffers. The late queue stands at one end of the row. Each ingress lane sits in a column
-under its own pins, with its capture registers and queue. Only the crossbar sits south of the bank row and
-the sorter north of it. Leaves 0 to 3 with their level-1 nodes and one level-2 node lie west of the row,
-leaves 4 to 7 and theirs east of it, and the root, the packer and the egress register at the centre of the
-north band.
+under its own pins. The crossbar sits south of the bank row, and the capture queues stand beside the row,
+those of lanes 0 to 3 west of it and those of lanes 4 to 7 east of it. Every queue head feeds the
+crossbar's arbiters, and their grants pop every head in the same cycle, so this loop must stay within the
+row's width. The long wire from each lane is then its output register's transfer into clk_core, which has a
+whole core period and only the queue's input select. Frame control stands west of the western queues and the ring bridge east of
+the eastern ones. The sorter sits north of the bank row. Leaves 0 to 3 with their level-1 nodes and one
+level-2 node lie west of the row, leaves 4 to 7 and theirs east of it, and the root, the packer and the
+egress register at the centre of the north band.
 
-clk_core enters at the west edge. Its trunk runs east on M6 and M7 with double width and spacing, and each
-unit region takes one branch, which feeds both its clk_core registers and its clock gate. Power uses M1
-and M2 rails, M5 and M6 straps (M5 on a close pitch over the macros) and M8 and M9 straps that carry the
-block's supply pins. Signals stay on M2 to M7.
+clk_core enters at the west edge. Its trunk runs east on M6 and M7 at five times the minimum width and
+twice the spacing, in SLVT cells, and each unit region takes one branch, which feeds both its clk_core
+registers and its clock gate. The trees are matched on the placement's wires and again on the global routes.
+Power uses M1 and M2 rails, M5 and M7 straps, narrow M6 straps that join them (M5 on a close pitch over the
+macros) and M8 and M9 straps that carry the block's supply pins. M6 carries no via stack, since the bank
+row's horizontal crossings need its tracks. Signals stay on M2 to M7.
 
 Sizing
 ------

@@ -1,9 +1,11 @@
 # BACK-END STAGES
 # Clock tree, routing, ECO and the final views, each from the previous stage's database and with the same content
 # stamps as the stages before them.
-$(eval $(call flow_stamp,cts,$(FLOW_BUILD)/detail_place.odb flow/cts.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,global_route,$(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,route_hold,$(FLOW_BUILD)/global_route.odb flow/route_hold.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,cts,$(FLOW_BUILD)/detail_place.odb flow/cts.tcl flow/clock_trees.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,global_route,$(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/clock_trees.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,route_repair,$(FLOW_BUILD)/global_route.odb flow/route_repair.tcl flow/routing_layers.tcl \
+  $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,route_hold,$(FLOW_BUILD)/route_repair.odb flow/route_hold.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl flow/routing_layers.tcl \
   flow/route_checks.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef \
@@ -19,11 +21,23 @@ export FINAL_FROM
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/$(FINAL_FROM).odb flow/finish.tcl scripts/merge_gds.py \
   $(FLOW_SETTINGS),$(FINAL_FROM)))
 
-BACKEND_STAGES := cts global_route route_hold detail_route eco_repair hold_repair eco
+BACKEND_STAGES := cts global_route route_repair route_hold detail_route eco_repair hold_repair eco
 
 # The hold stages are the sessions at the fast corner. The setting is private, since make would otherwise pass it
 # to every stage that it builds on the way there.
-$(FLOW_BUILD)/route_hold.odb $(FLOW_BUILD)/hold_repair.odb: private export FLOW_CORNER = FF
+$(FLOW_BUILD)/hold_repair.odb: private export FLOW_CORNER = FF
+
+# HOLD REPAIR ON THE GLOBAL ROUTES
+# Func at FF, then shift at SS and FF, each session from the one before it.
+$(FLOW_BUILD)/route_hold.odb: $(FLOW_BUILD)/route_hold.inputs
+	rm -f $@
+	FLOW_MODE=func FLOW_CORNER=FF $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/route_hold_func.log flow/route_hold.tcl
+	FLOW_MODE=shift FLOW_CORNER=SS $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/route_hold_shift_SS.log \
+	  flow/route_hold.tcl || { rm -f $@; exit 1; }
+	FLOW_MODE=shift FLOW_CORNER=FF $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/route_hold_shift_FF.log \
+	  flow/route_hold.tcl || { rm -f $@; exit 1; }
+	FLOW_MODE=func FLOW_DATABASE=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/route_hold_check.log flow/check_mode.tcl \
+	  || { rm -f $@; exit 1; }
 
 # HOLD REPAIR ON THE ROUTED WIRES
 # One session a mode, since each mode's constraints define clk_core's port differently. The shift session adds its

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_trees.tcl
 read_db $flow_build/detail_place.odb
 source $platform_dir/setRC.tcl
 check_constraints func
@@ -9,11 +10,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # CLOCK WIRES
-# Tree nets above the leaves go on M6 and M7, the leaves on the signal layers. The trunk takes double width and
-# spacing.
+# Tree nets above the leaves go on M6 and M7, the leaves on the signal layers. The trunk takes five times the
+# width and twice the spacing. The width tables of M6 and M7 allow only odd multiples of the minimum width, and a
+# double-width wire breaks the deck's M6.W.3.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_wire_rc -clock -layers {M6 M7}
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {*2}
 set trunk_ndr [$block findNonDefaultRule clock_trunk]
 
 proc microns {value} {
@@ -201,14 +203,19 @@ foreach gate $gates {
 }
 utl::info FLW 71 "[llength $gates] clock gates serve [llength $gate_trees] gated trees"
 
+# CLOCK CELLS
+# The trunk, the register trees and the register file clock buffers take SLVT cells, which cut the insertion delay
+# by about a fifth at SS. Clock gates stay LVT, and the delay buffers of tree matching stay LVT.
+set clock_cells [get_lib_cells {*/BUFx*_ASAP7_75t_SL */CKINVDC*_ASAP7_75t_SL}]
+
 # TRUNK
 # A root buffer at the west pin carries clk_core to an inverter halfway to the centre of the core. From the centre
 # the trunk splits east and west, and each half drives one inverter in the middle of each of its four columns, so
 # that every column is fed at nearly the same wire length from the root. Inverters drive the long trunk wires in
 # half the time of buffers, and the four of them on every path keep the clock's sense.
-set trunk_inverter CKINVDCx20_ASAP7_75t_L
+set trunk_inverter CKINVDCx20_ASAP7_75t_SL
 set center_x [expr {$core_x + $core_width / 2}]
-set root [add_buffer BUFx12f_ASAP7_75t_L clock_trunk_root $clock_net [expr {$core_x + 0.5}] $trunk_y]
+set root [add_buffer BUFx12f_ASAP7_75t_SL clock_trunk_root $clock_net [expr {$core_x + 0.5}] $trunk_y]
 set feed [add_buffer $trunk_inverter clock_trunk_feed [[$root findITerm Y] getNet] \
   [expr {($core_x + $center_x) / 2}] $trunk_y]
 set center [add_buffer $trunk_inverter clock_trunk_center [[$feed findITerm Y] getNet] $center_x $trunk_y]
@@ -231,7 +238,7 @@ foreach side {west east} {
 # Each region takes one branch of its column's net. The branch feeds the region's register tree root, which stands
 # at the centre of the region's registers, and the region's clock gate copies, so that the register tree and the
 # gated trees start at the same depth. A buffer at each branch would cost one more stage of insertion delay.
-set register_root_master BUFx12f_ASAP7_75t_L
+set register_root_master BUFx12f_ASAP7_75t_SL
 set tree_nets {}
 set register_roots {}
 foreach region $regions {
@@ -272,19 +279,17 @@ utl::info FLW 73 "[llength $trunk_nets] trunk nets, [llength $tree_nets] trees t
 detailed_placement
 
 # REGISTER TREES
+unset_dont_use $clock_cells
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 32 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 32 \
   -sink_clustering_max_diameter 24 -apply_ndr none -repair_clock_nets
+set_dont_use $clock_cells
 report_cts
 
 detailed_placement
 
 # TREE WALKS
-proc is_tree_cell {inst} {
-  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
-}
-
 # The leaf nets below a tree's root net.
 proc leaf_nets {net} {
   set leaves {}
@@ -304,41 +309,8 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# The tree root above a clock pin: the first cell upstream whose name is a key of roots.
-proc root_above {iterm roots} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[dict exists $roots [$inst getName]]} {
-      return [$inst getName]
-    }
-    if {![is_tree_cell $inst]} {
-      return ""
-    }
-    set iterm [$inst findITerm A]
-  }
-}
-
 # TREE ROOTS
-# Each register tree starts at its region's root buffer, each gated tree at its gate copy. The pin where a
-# tree takes the branch is where delay goes in when trees are matched.
-set roots [dict create]
-foreach entry $register_roots {
-  lassign $entry inst region
-  dict set roots [$inst getName] [list clk_core $region [$inst findITerm A]]
-}
-foreach entry $gate_trees {
-  lassign $entry inst region net
-  set clock [expr {[string match *div4* [$inst getName]] ? "clk_div4" : "clk_div2"}]
-  dict set roots [$inst getName] [list $clock $region [$inst findITerm CLK]]
-}
+set roots [clock_tree_roots]
 
 # REGISTER FILE CLOCKS
 # Each register file clock pin takes a leaf buffer of its own, a sibling of the leaf buffer nearest to it among
@@ -376,7 +348,7 @@ foreach entry $macro_clock_pins {
     utl::error FLW 75 "no leaf of $net_name for [[$iterm getInst] getName]"
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
-  set buffer [add_buffer BUFx24_ASAP7_75t_L clock_macro_[incr macro_count] [[$leaf_buffer findITerm A] getNet] \
+  set buffer [add_buffer BUFx24_ASAP7_75t_SL clock_macro_[incr macro_count] [[$leaf_buffer findITerm A] getNet] \
     [microns $pin_x] [microns $pin_y]]
   $iterm connect [[$buffer findITerm Y] getNet]
   utl::info FLW 76 [format "%s/%s takes %s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
@@ -384,124 +356,14 @@ foreach entry $macro_clock_pins {
 }
 detailed_placement
 
-# TREE ARRIVALS
-# Mean, earliest and latest arrival of each tree's clock pins at SS, from the placement's wires.
-proc tree_arrivals {} {
-  global roots
-  set arrivals [dict create]
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set root [root_above $iterm $roots]
-    if {$root eq ""} continue
-    dict lappend arrivals $root [get_property $pin arrival_max_rise]
-  }
-  set result [dict create]
-  dict for {root values} $arrivals {
-    set sum 0.0
-    foreach value $values {
-      set sum [expr {$sum + $value}]
-    }
-    dict set result $root [list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] \
-      [tcl::mathfunc::max {*}$values] [llength $values]]
-  }
-  return $result
-}
-
 # TREE MATCHING
-# Every tree's mean arrival is brought to within 8 ps of the latest tree's, so that registers of either clock
-# that exchange data see the same edge in every region. A tree short by more than 30 ps gets a delay buffer ahead
-# of its root. A smaller difference is taken up by a weaker or stronger root cell, a register tree's buffer or a
-# gate copy, one size a round.
+# The placement's wire model gives the trunk more resistance than its wide routes have, so the trees are matched
+# again on the global routes, and insertion delay is judged on the extracted routes.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set tolerance 8.0
-set delay_master BUFx2_ASAP7_75t_L
-set root_sizes [dict create \
-  clk_core {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
-  clk_div2 {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L} \
-  clk_div4 {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L}]
-set delay_count 0
-set target ""
-for {set round 1} {$round <= 16} {incr round} {
-  set arrivals [tree_arrivals]
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[lmap {root entry} $arrivals { lindex $entry 0 }]]
-  }
-  set delays 0
-  set resized 0
-  dict for {root entry} $arrivals {
-    set shortfall [expr {$target - [lindex $entry 0]}]
-    lassign [dict get $roots $root] clock region pin
-    set inst [$block findInst $root]
-    set sizes [dict get $root_sizes $clock]
-    set size [lsearch $sizes [[$inst getMaster] getName]]
-    if {$shortfall > 30.0 || ($shortfall > $tolerance && $size == [llength $sizes] - 1)} {
-      lassign [$inst getLocation] x y
-      set delay [odb::dbInst_create $block [$db findMaster $delay_master] clock_delay_[incr delay_count]]
-      set delayed_net [odb::dbNet_create $block clock_delay_${delay_count}_out]
-      $delayed_net setSigType CLOCK
-      [$delay findITerm A] connect [$pin getNet]
-      [$delay findITerm Y] connect $delayed_net
-      move_pin $pin $delayed_net
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      incr delays
-    } elseif {$shortfall > $tolerance} {
-      $inst swapMaster [$db findMaster [lindex $sizes $size+1]]
-      incr resized
-    } elseif {$shortfall < -$tolerance && $size > 0} {
-      $inst swapMaster [$db findMaster [lindex $sizes $size-1]]
-      incr resized
-    }
-  }
-  utl::info FLW 77 [format "matching round %d: target %.1f ps, %d delay buffers added, %d roots resized" \
-    $round $target $delays $resized]
-  if {!$delays && !$resized} break
-  estimate_parasitics -placement
-}
+match_trees $roots placement clock_delay
 detailed_placement
 estimate_parasitics -placement
-
-# TREE REPORT
-set arrivals [tree_arrivals]
-set clock_limits {clk_core 350.0 clk_div2 420.0 clk_div4 420.0}
-set by_clock [dict create]
-foreach root [lsort [dict keys $arrivals]] {
-  lassign [dict get $roots $root] clock region
-  lassign [dict get $arrivals $root] mean earliest latest count
-  utl::report [format "%-8s %-8s %5d pins  arrival %6.1f to %6.1f, mean %6.1f ps  (%s)" $clock $region $count \
-    $earliest $latest $mean $root]
-  dict lappend by_clock $clock $earliest $latest
-}
-# The placement's wire model gives the trunk the resistance of a single-width M6 and M7 wire, about twice what
-# its double width has, so insertion delay is judged again on the extracted routes. Spread does not depend on it:
-# every register sees the same trunk.
-set failures {}
-set all_arrivals {}
-dict for {clock values} $by_clock {
-  set earliest [tcl::mathfunc::min {*}$values]
-  set latest [tcl::mathfunc::max {*}$values]
-  set all_arrivals [concat $all_arrivals $values]
-  utl::info FLW 78 [format "%s: insertion %.1f to %.1f ps, spread %.1f ps" $clock $earliest $latest \
-    [expr {$latest - $earliest}]]
-  if {$latest > [dict get $clock_limits $clock]} {
-    utl::warn FLW 82 [format "%s insertion %.1f ps over %.0f on the placement's wire model" $clock $latest \
-      [dict get $clock_limits $clock]]
-  }
-  if {$latest - $earliest > 80.0} {
-    lappend failures [format "%s spread %.1f ps over 80" $clock [expr {$latest - $earliest}]]
-  }
-}
-set spread [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]
-utl::info FLW 79 [format "clk_core and divided clocks together: spread %.1f ps" $spread]
-if {$spread > 80.0} {
-  lappend failures [format "spread of clk_core and the divided clocks %.1f ps over 80" $spread]
-}
-set slew_worst 0.0
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-  set slew_worst [expr {max($slew_worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-utl::info FLW 80 [format "worst clock pin slew at SS %.1f ps" $slew_worst]
+set failures [report_trees $roots]
 report_clock_latency
 report_clock_skew
 if {[llength $failures]} {

@@ -22,12 +22,10 @@ if {$overflow_gcells} {
 }
 
 # DETAILED ROUTE
-# Signals stay on M2 to M7 as in global routing. M2 converges slowly on this floorplan (65,182, 17,008 and 15,074
-# markers in the first three iterations of an earlier round), so the router stops after its fourth iteration, the
-# first that reroutes only around markers. Iterations count from 0. The markers left stand in its report for
-# sign-off to judge.
+# Signals stay on M2 to M7 as in global routing. The router runs until it leaves no marker or reaches its own
+# limit of iterations, and the markers left stand in its report for sign-off to judge.
 source flow/routing_layers.tcl
-detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt -verbose 1
 
 # CHECKS
 check_routes detail_route

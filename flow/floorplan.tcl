@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is sized for the scan netlist: every flop is counted at the area of SDFHx1, which the scan swap brings.
+# The cells are counted for the scan netlist: every flop at the area of SDFHx1, which the scan swap brings.
 set scan_flop [[ord::get_db] findMaster $scan_flop_area_master]
 set scan_flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight]}]
 set cell_area 0
@@ -31,9 +31,9 @@ set cell_area_um2 [expr {double($cell_area) / $dbu / $dbu}]
 set site [$scan_flop getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {$cell_area_um2 / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The outline is frozen with the RTL at the size that 52% gave at commit e83dd19: 360 rows of 7,184 sites.
+set core_height [expr {360 * $row_height}]
+set core_width [expr {7184 * $site_width}]
 utl::info FLW 20 [format "outline: %d flops, %.1f um2 of cells and macros with flops as %s" \
   $flop_count $cell_area_um2 $scan_flop_area_master]
 utl::info FLW 24 [format "core %.3f x %.3f um at %.1f%%" $core_width $core_height \
@@ -207,9 +207,10 @@ if {[llength $unplaced]} {
 }
 
 # POWER GRID
-# M1 and M2 rails, M5 and M6 straps, M8 and M9 straps that carry the block's supply pins. M5 reaches M8 through
-# stacked vias, placed between the M6 pairs so that no stack meets an M6 strap of the other net. Cuts above M5 keep
-# a 0.114 um pitch, which the deck's V6 and V8 spacing rules need.
+# M1 and M2 rails, M5 and M7 straps, narrow M6 straps that join them, and M8 and M9 straps that carry the block's
+# supply pins. M6 is a horizontal signal layer that the bank row's crossings need, so it carries no wide strap
+# and no via stack, and the vertical current runs on M7, which signals hardly use. Cuts above M6 keep the pitches
+# that the deck's V6 and V7 spacing rules need.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -219,13 +220,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The register files' supply pins are M4 stripes across their width. M5 straps at 1.2 um cross them and meet the

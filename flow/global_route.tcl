@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_trees.tcl
 read_db $flow_build/cts.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -23,43 +24,13 @@ if {$overflow_gcells} {
   utl::warn FLW 93 "$overflow_gcells gcells overflowed after global routing, see reports/global_route_congestion.rpt"
 }
 
-# REPAIR ON ROUTED WIRES
-# Each repair moves cells, so the nets that legalization touches are routed again incrementally.
+# TREE MATCHING ON THE ROUTES
+# The clock tree stage matched the trees on the placement's wires, whose resistance is that of a minimum-width
+# wire. On the routes the wide trunk is faster and the long branches slower, and the trees are matched again.
+set roots [clock_tree_roots]
+match_trees $roots global_routing clock_route_delay
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Both modes hold scan_mode and scan_enable constant, so repair would leave the test nets alone, and they reached
-# 2.5 ns of slew at the clock gates' test enables. They are freed while repair runs.
-set test_ports [get_ports {scan_mode scan_enable}]
-unset_case_analysis $test_ports
-repair_design -verbose
-set_case_analysis 0 $test_ports
-global_route -start_incremental
-detailed_placement
-file delete -force $flow_build/reports/global_route_repair_design.rpt
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_build/reports/global_route_repair_design.rpt
-
-# Setup repair works on the worst 5% of the failing endpoints, as after the tree.
-estimate_parasitics -global_routing
-repair_setup -repair_tns 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-file delete -force $flow_build/reports/global_route_repair_timing.rpt
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_build/reports/global_route_repair_timing.rpt
-utl::info FLW 94 "[congested_gcells $flow_build/reports/global_route_repair_timing.rpt] gcells overflowed after repair"
-
-# ANTENNAS
-# The ASAP7 technology LEF carries no antenna rules, so the check is expected to be clean. A violation found here
-# is repaired with diodes and routed again.
-if {[check_antennas -report_file $flow_build/reports/global_route_antennas.rpt]} {
-  repair_antennas -iterations 5 -ratio_margin 20
-  check_antennas -report_file $flow_build/reports/global_route_antennas.rpt
-}
+report_trees $roots
 
 # CHECKS
 check_placement -verbose
@@ -68,11 +39,9 @@ check_macros
 check_supplies
 check_endpoints func
 estimate_parasitics -global_routing
-report_design_area
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $flow_build/global_route.odb

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # nearest register that it feeds, and logic that feeds no register joins the unit that drives it. The banks, the
 # late queue and the clock and reset unit join none.
 set unit_patterns {
+  {^gen_lane\\?\[(\d)\\?\]\.u_capture\.}            capture
   {^gen_lane\\?\[(\d)\\?\]\.}                      lane
   {^gen_lane_reset\\?\[(\d)\\?\]\.}                lane
   {^u_clock_reset\.gen_div2_gate\\?\[(\d)\\?\]\.}  lane
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
   foreach {pattern name} $unit_patterns {
     if {[regexp $pattern [$inst getName] -> index]} {
-      if {$name eq "lane"} {
+      if {$name in {lane capture}} {
         append name _$index
       }
       dict set unit $inst $name
@@ -112,11 +113,14 @@ dict for {name area} $unit_area {
 
 # UNIT BOXES
 # Boxes follow the floorplan. The lanes stand in columns under their pins along the south edge, and the crossbar
-# lies between the two middle columns and the bank row, so those two lanes also take the strips beside the row. The
-# sorter lies north of the row with the root and egress above it at the centre of the north edge. Frame control
-# lies above the western lanes and the ring bridge above the eastern ones, next to the ring pins, and each half of
-# the merge tree takes the rest of its side. Every box but the trees' is sized from its unit's cell area at the
-# region density. The banks, the late queue and the resets keep the channels and the rows beside the bank row.
+# lies between the two middle columns and the bank row. The capture queues stand in the strips beside the row,
+# those of lanes 0 to 3 west of it and those of lanes 4 to 7 east of it. Every head feeds the arbiters, whose grants
+# pop every head in the same cycle, so that loop spans only the row's width, and the long wire from each lane is
+# the registered transfer into clk_core. The sorter lies north of the row with the root and egress above it at the
+# centre of the north edge. Frame control lies west of the western queues and the ring bridge east of the eastern
+# ones, and each half of the merge tree takes the rest of its side. Every box but the trees' is sized from its
+# unit's cell area at the region density. The banks, the late queue and the resets keep the channels and the rows
+# beside the bank row.
 set region_density 0.57
 set lane_offset 6.0
 
@@ -154,7 +158,6 @@ set boxes [dict create]
 set column [expr {($core_x1 - $core_x0) / 8}]
 set crossbar_y0 [expr {$row_y0 - [box_area crossbar] / ($row_x1 - $row_x0)}]
 dict set boxes crossbar [list [list $row_x0 $crossbar_y0 $row_x1 $row_y0]]
-set lane_x0 {}
 set lane_top {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set x0 [expr {$core_x0 + $lane * $column}]
@@ -165,21 +168,29 @@ for {set lane 0} {$lane < 8} {incr lane} {
     4 { set x1 [expr {$x1 + $lane_offset}] }
     5 { set x0 [expr {$x0 + $lane_offset}] }
   }
-  lappend lane_x0 $x0
-  set name lane_$lane
-  if {$lane in {3 4}} {
-    set flank_x0 [expr {$lane == 3 ? $x0 : $row_x1}]
-    set flank_x1 [expr {$lane == 3 ? $row_x0 : $x1}]
-    set rest [expr {[box_area $name] - ($x1 - $x0) * ($crossbar_y0 - $core_y0)}]
-    set y1 [expr {$crossbar_y0 + $rest / ($flank_x1 - $flank_x0)}]
-    dict set boxes $name [list [list $x0 $core_y0 $x1 $crossbar_y0] [list $flank_x0 $crossbar_y0 $flank_x1 $y1]]
-  } else {
-    set y1 [expr {$core_y0 + [box_area $name] / ($x1 - $x0)}]
-    dict set boxes $name [list [list $x0 $core_y0 $x1 $y1]]
-  }
+  set y1 [expr {$core_y0 + [box_area lane_$lane] / ($x1 - $x0)}]
+  dict set boxes lane_$lane [list [list $x0 $core_y0 $x1 $y1]]
   lappend lane_top $y1
 }
-lappend lane_x0 $core_x1
+
+# Capture queues, the one of the lane nearest the crossbar lowest
+set flank_height [expr {$row_y1 - $crossbar_y0}]
+foreach {side lanes} {west {3 2 1 0} east {4 5 6 7}} {
+  set area 0.0
+  foreach lane $lanes {
+    set area [expr {$area + [box_area capture_$lane]}]
+  }
+  set width [expr {$area / $flank_height}]
+  set x0 [expr {$side eq "west" ? $row_x0 - $width : $row_x1}]
+  set x1 [expr {$x0 + $width}]
+  set y0 $crossbar_y0
+  foreach lane $lanes {
+    set y1 [expr {$y0 + [box_area capture_$lane] / $width}]
+    dict set boxes capture_$lane [list [list $x0 $y0 $x1 $y1]]
+    set y0 $y1
+  }
+  set flank_$side [list $x0 $x1]
+}
 
 # Sorter, root and egress
 set center_x [expr {($core_x0 + $core_x1) / 2}]
@@ -190,32 +201,25 @@ set sorter_y1 [expr {$row_y1 + [box_area sorter] / $center_width}]
 dict set boxes sorter [list [list $center_x0 $row_y1 $center_x1 $sorter_y1]]
 dict set boxes egress [list [list $center_x0 $sorter_y1 $center_x1 $core_y1]]
 
-# Frame control and ring bridge, then the tree halves
-set outer_top [expr {max([lindex $lane_top 0], [lindex $lane_top 1])}]
-set inner_top [lindex $lane_top 2]
-set inner_x0 [lindex $lane_x0 2]
-set inner_x1 [lindex $lane_x0 3]
-set rest [expr {[box_area frame_control] - ($inner_x1 - $inner_x0) * ($row_y1 - $inner_top)}]
-set side_x [expr {$inner_x0 - $rest / ($row_y1 - $outer_top)}]
-dict set boxes frame_control [list [list $side_x $outer_top $inner_x0 $row_y1] \
-  [list $inner_x0 $inner_top $inner_x1 $row_y1]]
-dict set boxes tree_west [list [list $core_x0 $row_y1 $center_x0 $core_y1] [list $core_x0 $outer_top $side_x $row_y1]]
+# Frame control and ring bridge beside the queues, then the tree halves
+set west_top [tcl::mathfunc::max {*}[lrange $lane_top 0 2]]
+set west_x1 [lindex $flank_west 0]
+set west_x0 [expr {$west_x1 - [box_area frame_control] / ($row_y1 - $west_top)}]
+dict set boxes frame_control [list [list $west_x0 $west_top $west_x1 $row_y1]]
+dict set boxes tree_west [list [list $core_x0 $row_y1 $center_x0 $core_y1] [list $core_x0 $west_top $west_x0 $row_y1]]
 
-set outer_top [expr {max([lindex $lane_top 6], [lindex $lane_top 7])}]
-set inner_top [lindex $lane_top 5]
-set inner_x0 [lindex $lane_x0 5]
-set inner_x1 [lindex $lane_x0 6]
-set rest [expr {[box_area ring_bridge] - ($inner_x1 - $inner_x0) * ($row_y1 - $inner_top)}]
-set side_x [expr {$inner_x1 + $rest / ($row_y1 - $outer_top)}]
-dict set boxes ring_bridge [list [list $inner_x0 $inner_top $inner_x1 $row_y1] \
-  [list $inner_x1 $outer_top $side_x $row_y1]]
-dict set boxes tree_east [list [list $center_x1 $row_y1 $core_x1 $core_y1] [list $side_x $outer_top $core_x1 $row_y1]]
+set east_top [tcl::mathfunc::max {*}[lrange $lane_top 5 7]]
+set east_x0 [lindex $flank_east 1]
+set east_x1 [expr {$east_x0 + [box_area ring_bridge] / ($row_y1 - $east_top)}]
+dict set boxes ring_bridge [list [list $east_x0 $east_top $east_x1 $row_y1]]
+dict set boxes tree_east [list [list $center_x1 $row_y1 $core_x1 $core_y1] [list $east_x1 $east_top $core_x1 $row_y1]]
 
 # SEED PLACEMENT
 # Every cell of a unit starts at a random point of its unit's boxes, and the cells of no unit start in the bank
 # row's band. The boxes are not made regions: the placer and the legalizer both keep every cell outside a group
 # out of every dbRegion, whatever the region's type, so fences would also push out the repair buffers and the
-# scan enable tree of later stages. Global placement starts from these positions and may move any cell.
+# scan enable tree of later stages. Global placement starts from these positions and may move any cell outside
+# the capture fences below.
 expr {srand(1)}
 proc seed_cell {inst box_list} {
   global dbu
@@ -258,9 +262,34 @@ dict for {inst name} $unit {
   }
 }
 
+# CAPTURE FENCES
+# Left free, the placer pulls each capture queue back into its lane's column, since the lane's entry bus has four
+# loads a bit in the queue. The queues are fenced in the strips beside the bank row for global placement only.
+# The fences go before the database is written, so that the buffers of later stages may stand anywhere and the
+# legalizer moves the queues' cells only locally.
+set fences {}
+foreach {side lanes} {west {0 1 2 3} east {4 5 6 7}} {
+  lassign [set flank_$side] x0 x1
+  set region [odb::dbRegion_create $block capture_$side]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($crossbar_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($row_y1 * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region capture_$side]
+  foreach lane $lanes {
+    foreach inst [dict get $members capture_$lane] {
+      $group addInst $inst
+    }
+  }
+  lappend fences $group $region
+}
+
 # GLOBAL PLACEMENT
 # Routability-driven, at the density of the plain placement, from the seed positions.
 global_placement -density 0.60 -routability_driven -skip_initial_place
+foreach {group region} $fences {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # CHECKS
 check_macros
