@@ -9,6 +9,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.889
 
 # SYNTHESIS
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export CORNER = WC

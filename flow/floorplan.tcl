@@ -209,8 +209,9 @@ if {[llength $unplaced]} {
 # POWER GRID
 # M1 and M2 rails, M5 and M7 straps, narrow M6 straps that join them, and M8 and M9 straps that carry the block's
 # supply pins. M6 is a horizontal signal layer that the bank row's crossings need, so it carries no wide strap
-# and no via stack, and the vertical current runs on M7, which signals hardly use. Cuts above M6 keep the pitches
-# that the deck's V6 and V7 spacing rules need.
+# and no via stack, and the vertical current runs on M7, which signals hardly use. The register files draw more
+# than half of the block's power within the bank row, so M7 is wide and M8, which carries no signal, is dense.
+# Cuts above M6 keep the pitches that the deck's V6 and V7 spacing rules need.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -221,8 +222,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -10,7 +10,10 @@ ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_
   VERILOG_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/helston_smt/base
 
-OPENROAD_STAGE = openroad -exit -no_init -threads $(FLOW_THREADS)
+# Each session's wall time and peak resident memory are added to the build's stage times.
+STAGE_TIMES = $(FLOW_BUILD)/logs/stage_times.txt
+OPENROAD_STAGE = /usr/bin/time -a -o $(STAGE_TIMES) -f "%C: %e s, %M kB peak" \
+  openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_SETTINGS := flow/common.tcl flow/libraries.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
 # CONTENT STAMPS
@@ -23,7 +26,7 @@ $(FLOW_BUILD)/$(1).inputs: $(2) flow-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(RTL_FILES) flow/config.mk,$(SYNTH_DONT_USE)))
+$(eval $(call flow_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.tcl,$(SYNTH_DONT_USE)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,scan_swap,$(FLOW_BUILD)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,place,$(FLOW_BUILD)/scan_swap.odb flow/place.tcl $(FLOW_SETTINGS)))
