@@ -157,9 +157,11 @@ grid has M7 and M5 straps, narrow M6 straps that join them, and M1 and M2 rails.
 The static IR target is a drop of at most 3% of 0.63 V (18.9 mV) on each rail at SS. The sign-off feeds
 each rail over its M9 pins, so the figure assumes the supply at every point of those pins, and the drop of
 the chip's grid up to them adds to it. The chip must budget the two together. The power is that of the
-workload run at SS, with an estimate for the register files, whose views are typical only: 2.5 mW in each
-fakeregfile_128x64 (the four frame banks) and 1.0 mW in the fakeregfile_64x64 (the late queue). Every IR
-figure is therefore an estimate. Run J dropped 10.37% on VDD and 10.44% on VSS.
+workload run at SS. The register files' views are typical only, so their power is an estimate: the
+views' own power at the workload, with 2.5 mW added to each fakeregfile_128x64 (the four frame banks) and
+1.0 mW to the fakeregfile_64x64 (the late queue). On run J that gave 8.68 mW in each bank and 4.99 mW in
+the late queue, 39.7 of the block's 75.6 mW, all within the bank row. Every IR figure is therefore an
+estimate. Run J dropped 10.37% on VDD and 10.44% on VSS, at the bank row.
 
 Scan
 ----

@@ -508,28 +508,75 @@ Floorplan
 
 The core was sized from the synthesis of the frozen RTL, with every flop counted as SDFHx1 and the macros
 added, to be 52% full at an aspect ratio of 4:1. The outline is frozen at that size: a core of 387.936 x
-97.200 um (360 rows of 7,184 sites) inside a die of 390.096 x 99.360 um. Pins follow the data flow: ingress lanes 0 to 7 west to east along the
-south edge, egress across the north edge, ring and test on the east edge, clock and reset on the west edge
-at mid-height.
+97.200 um (360 rows of 7,184 sites) inside a die of 390.096 x 99.360 um. Pins follow the data flow: ingress
+lanes 0 to 7 west to east along the south edge, egress across the north edge, ring and test on the east
+edge, clock and reset on the west edge at mid-height.
 
-The frame banks stand in one row at mid-height in the middle of the block, as mirrored pairs whose pin
-edges face a shared channel of about 12 um, which holds each bank's write, address and read-data registers
-and their hold buffers. The late queue stands at one end of the row. Each ingress lane sits in a column
-under its own pins. The crossbar sits south of the bank row, and the capture queues stand beside the row,
-those of lanes 0 to 3 west of it and those of lanes 4 to 7 east of it. Every queue head feeds the
-crossbar's arbiters, and their grants pop every head in the same cycle, so this loop must stay within the
-row's width. The long wire from each lane is then its output register's transfer into clk_core, which has a
-whole core period and only the queue's input select. Frame control stands west of the western queues and the ring bridge east of
-the eastern ones. The sorter sits north of the bank row. Leaves 0 to 3 with their level-1 nodes and one
-level-2 node lie west of the row, leaves 4 to 7 and theirs east of it, and the root, the packer and the
-egress register at the centre of the north band.
+The frame banks stand in one row at mid-height in the middle of the block, as mirrored pairs whose pin edges
+face a shared channel of about 12 um, which holds each bank's write, address and read-data registers and
+their hold buffers. The late queue stands at one end of the row. Each ingress lane sits in a column under
+its own pins. The crossbar sits south of the bank row, and the capture queues stand beside the row, those of
+lanes 0 to 3 west of it and those of lanes 4 to 7 east of it. Every queue head feeds the crossbar's
+arbiters, and their grants pop every head in the same cycle, so this loop must stay within the row's width.
+The long wire from each lane is then its output register's transfer into clk_core, which has a whole core
+period and only the queue's input select. Frame control stands west of the western queues and the ring
+bridge east of the eastern ones. The sorter sits north of the bank row. Leaves 0 to 3 with their level-1
+nodes and one level-2 node lie west of the row, leaves 4 to 7 and theirs east of it, and the root, the
+packer and the egress register at the centre of the north band.
 
-clk_core enters at the west edge. Its trunk runs east on M6 and M7 at five times the minimum width and
-twice the spacing, in SLVT cells, and each unit region takes one branch, which feeds both its clk_core
-registers and its clock gate. The trees are matched on the placement's wires and again on the global routes.
-Power uses M1 and M2 rails, M5 and M7 straps, narrow M6 straps that join them (M5 on a close pitch over the
+clk_core enters at the west edge. Its trunk runs east on M6 and M7 at five times the minimum width and twice
+the spacing, in SLVT cells, and each unit region takes one branch, which feeds both its clk_core registers
+and its clock gate. The trees are matched on the placement's wires and again on the global routes. Power
+uses M1 and M2 rails, M5 and M7 straps, narrow M6 straps that join them (M5 on a close pitch over the
 macros) and M8 and M9 straps that carry the block's supply pins. M6 carries no via stack, since the bank
 row's horizontal crossings need its tracks. Signals stay on M2 to M7.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+clk_core's insertion delay must stay within 350 ps at SS and the divided clocks' within 420 ps, and the
+register trees of either clock that exchange data must be matched within 80 ps. clk_core enters at the west
+edge and must reach the east end of the core, 388 um away, so most of the budget goes to the trunk. We
+hold each level at SS to the following share, taken from run K's trunk on its global routes:
+
+==================================================  ==========  =====================================
+level                                               budget      run K, global routes
+==================================================  ==========  =====================================
+port and root buffer                                40 ps       36.6 ps
+trunk: feed, centre, half and column inverters      140 ps      128.8 ps
+branch to the region root, with any delay buffer    60 ps       58.3 ps
+register tree: three buffer levels and the leaves   100 ps      94.4 ps
+margin for the extracted wires                      10 ps       \-
+total                                               350 ps      318.1 ps
+==================================================  ==========  =====================================
+
+A divided clock's tree starts at its gate copy, which stands where the region root stands, so the divided
+clocks take the same budget with the gate in place of the region root and 70 ps to spare.
+
+Power grid
+~~~~~~~~~~
+
+The static drop must stay within 3% of 0.63 V (18.9 mV) on each rail at SS. The block draws 75.6 mW at
+SS in the workload (run J), 120 mA, and the register files take 39.7 mW of it (63 mA) within the bank row's
+66 x 34 um, 13.8 mA in each frame bank. The typical-only views make these estimates. The current must
+therefore reach the bank row from above without the horizontal signal layers that the row's crossings
+need:
+
+=====  =========  ========  =====================================================================
+layer  width      pitch     role
+=====  =========  ========  =====================================================================
+M1/M2  0.018 um   0.54 um   rails along the rows
+M5     0.12 um    5.4 um    joins the rails, vertical; 1.2 um over the register files, which
+                            joins their M4 pins
+M6     0.16 um    5.4 um    joins M5 to M7, horizontal, narrow to leave M6's tracks to signals
+M7     0.544 um   5.4 um    carries the current up, vertical, on a layer that signals hardly use
+M8     1.6 um     10.8 um   horizontal, no signal use; the block's supply pins with M9
+M9     1.6 um     20.0 um   vertical; the block's supply pins, where the chip feeds the rails
+=====  =========  ========  =====================================================================
+
+Run J's grid, with 0.288 um M6 and no M7, dropped 10.4% at the frame banks. On run K's placement, with
+run J's instance powers and the M9 straps as the feed, the grid of the table dropped 1.50% on VDD, against
+2.79% with 0.288 um M7 straps and M8 at 21.6 um (estimates of our own analysis, not sign-off figures).
 
 Sizing
 ------

@@ -148,3 +148,20 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - \-
      - 3,816 and 4,027 router markers
      - 650 hold buffers in shift, +0.3%
+   * - run K, unfenced queues (Capture queues beside the row)
+     - global placement; the placer pulled every capture queue back into its lane's column
+     - \-
+     - \-
+     - \-
+     - weighted congestion 1.222
+     - \-
+     - \-
+   * - run K (Capture queues beside the row)
+     - fenced capture queues, new grid and trunk; global routing with tree matching, repair and hold
+       repair at FF and in shift
+     - -50.2 at SS on the global routes, 6 endpoints (merge nodes' compare)
+     - -0.103
+     - +10 after hold repair
+     - weighted congestion 1.069; 0 at global routing
+     - \-
+     - 20,742 um2 of cells, 55%
