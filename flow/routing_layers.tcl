@@ -3,7 +3,7 @@
 # wire that crosses the bank row's columns runs in the bands north and south of the register files or on M6, and
 # beside the westernmost bank those bands need nearly every track. M4 and M6 carry no standard-cell pins and are
 # not derated. M2 keeps a third for pin access under the rails: at a fifth, run K's first detailed routing
-# iteration left 48,500 of its 75,798 markers on M2, where the global routes used 63%. The vertical layers are
+# iteration left 48,468 of its 75,798 markers on M2, where the global routes used 63%. The vertical layers are
 # far from full and keep more room for detailed routing.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-$max_routing_layer
 set_global_routing_layer_adjustment M2 0.35

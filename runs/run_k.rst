@@ -189,10 +189,28 @@ The powers are run J's, matched by instance name, 73.3 mW of run K's cells. Grid
 register files cut the core grid's straps there and did worse. Run M takes the last grid. These are
 estimates, not sign-off figures.
 
+Detailed routing
+----------------
+
+The router ran at 6 threads beside other work, and was stopped after its second iteration, since run M
+supersedes run K. Its markers by iteration, against run J's at 8 threads:
+
+=========  ===============  ===============  ==================
+iteration  run J            run K            run K, time, peak
+=========  ===============  ===============  ==================
+0          67,619           75,798           54:46, 40.8 GB
+1          19,387           17,233           55:08, 42.2 GB
+=========  ===============  ===============  ==================
+
+The first iteration left 48,468 of its markers on M2 (22,215 eolKeepOut, 10,634 shorts), where the global
+routes used 63% of the layer, against 59% in run J. Run M keeps a third of M2 at global routing for that
+reason. After the second iteration, M2 still held 8,552 markers, M3 3,979 and M4 3,563. At 6 threads the
+router's memory still peaked at 42 GB on the 48 GB machine, so nothing else of size can run beside it.
+
 Not run or not checked
 ----------------------
 
-- Detailed routing, extraction, the ECO stages and sign-off (see below once they have run).
+- Detailed routing to convergence, extraction, the ECO stages and sign-off.
 - The level-by-level clock budget on extracted wires, and the clock on the extracted trunk.
 - The grid's IR drop as the sign-off judges it.
 - Only one placement seed.

@@ -165,3 +165,19 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - weighted congestion 1.069; 0 at global routing
      - \-
      - 20,742 um2 of cells, 55%
+   * - run K, detailed routing (Capture queues beside the row)
+     - stopped after two iterations at 6 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 75,798 and 17,233 router markers (run J 67,619 and 19,387)
+     - \-
+   * - run M (Merge nodes mapped alone)
+     - merge nodes mapped alone, wider grid, M2 derated to a third; detailed placement
+     - -104.6 at SS, placed
+     - -11.4
+     - \-
+     - weighted congestion 1.132
+     - \-
+     - 20,260 um2 of cells, 54%
