@@ -32,5 +32,42 @@ The capture queues stand where they stood in run K. Placement got worse, not bet
 are frame control's grid floor registers (-104.6 ps), its close count and open end, the root's order
 register (-54.2 ps, on the placement's wires), two leaves' half registers and lane 4's queue head. We have
 not yet found why. The synthesis changed the mapping of the whole design, not only the merge nodes', and
-the grid changed in the same run, so the two causes are not separated. Placing run K's netlist on run M's
-grid would separate them, and has not been run.
+the grid changed in the same run. To separate the two, run K's netlist was placed on run M's grid by the
+same stage scripts (run Kg):
+
+===========================================  ===========  ===========  ===========
+figure                                       run K        run Kg       run M
+===========================================  ===========  ===========  ===========
+netlist                                      flat         flat         nodes alone
+grid, M7 width and M8 pitch (um)             0.288, 21.6  0.544, 10.8  0.544, 10.8
+global placement, weighted congestion        1.069        1.095        1.132
+global placement, setup at SS before repair  -978 ps      -1,447 ps    -1,820 ps
+===========================================  ===========  ===========  ===========
+
+The wider M7 straps take vertical tracks that the placer's congestion estimate counts, and each change
+accounts for part of the loss before repair. The setup before repair is that of a global placement with no
+electrical repair and is only a rough guide.
+
+Global routing
+--------------
+
+With a third of M2 kept back, the global route had no overflow, and its M2 demand fell from run K's 596,808
+to 502,056, while M4 rose from 51% to 56% and M6 from 24% to 34%::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              752997        502056           66.67%             0 /  0 /  0
+    M3             1287733        550176           42.72%             0 /  0 /  0
+    M4             1338029        754313           56.37%             0 /  0 /  0
+    M5             1072175         72208            6.73%             0 /  0 /  0
+    M6              982671        329623           33.54%             0 /  0 /  0
+    M7              644234         11971            1.86%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1566939 um
+
+The trees were being matched on these routes, to a target of 308.3 ps, when this record was written. The
+repair on the global routes, hold repair and detailed routing had not run.
+
+Not run or not checked
+----------------------
+
+- Run Kg's detailed placement, which would show whether the grid alone costs setup after repair.
+- Everything after global routing, and sign-off.
