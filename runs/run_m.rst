@@ -47,10 +47,11 @@ global placement, setup at SS before repair  -978 ps      -1,447 ps    -1,820 ps
 The wider M7 straps take vertical tracks that the placer's congestion estimate counts, and each change
 accounts for part of the loss before repair. The setup before repair is that of a global placement with no
 electrical repair and is only a rough guide. After the first setup repair pass of detailed placement, the
-worst slack at SS was -107.0 ps in run K, -75.2 ps in run Kg and -294.2 ps in run M. So the grid costs no
-setup after repair, and run M's loss comes with its synthesis. The committed flow still maps the merge
-nodes alone; whether that mapping stays, or goes for a narrower fix of the compare, is the next decision.
-Run Kg's detailed placement had not ended when this record was written.
+worst slack at SS was -107.0 ps in run K, -75.2 ps in run Kg and -294.2 ps in run M. That pass is not where
+the netlists are judged, though. Run M's repair on the global routes (below) ended at -10.9 ps, against
+run K's -50.2 ps on the merge nodes' compare, so the merge nodes stay mapped alone. Run Kg was stopped
+during its detailed placement, and its netlist was placed once more by ``make`` (run N) and stopped there
+too, since the router needed the memory. Neither reached global routing.
 
 Global routing
 --------------
@@ -67,10 +68,38 @@ to 502,056, while M4 rose from 51% to 56% and M6 from 24% to 34%::
     M7              644234         11971            1.86%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1566939 um
 
-The trees were being matched on these routes, to a target of 308.3 ps, when this record was written. The
-repair on the global routes, hold repair and detailed routing had not run.
+The trees were matched on these routes to a target of 308.3 ps in six rounds (45 delay buffers). At SS,
+on the global routes, clk_core's registers are clocked 295.9 to 325.3 ps after the port, clk_div2's 293.8
+to 318.5 ps and clk_div4's 301.6 to 322.7 ps, 31.5 ps apart in all, and the worst clock pin slew is 51.8 ps.
+
+Repair on the global routes
+---------------------------
+
+The stage starts with 729 slew and one capacitance violations, which repair_design mends with 801 buffers
+on 442 nets. The worst setup slack at SS is -204.3 ps at the start and -121.8 ps after that, and setup
+repair takes it to -10.9 ps::
+
+       Iter | Removed | Resized | Inserted | Cloned |  Pin  |    WNS   |   StTNS   |  EnTNS   |  Viol
+         0* |       0 |       0 |        0 |      0 |     0 | -121.818 |  -10009.4 | -63674.6 |  2294
+      final |       6 |     772 |        5 |      0 |     9 |  -10.926 |    -115.1 |   -178.0 |    59
+
+The worst of the 59 endpoints left is frame control's closed count. Hold repair before detailed routing
+then put in 1,174 buffers in func at FF (worst -27.7 ps before), one in shift at SS and 122 in shift at FF,
+and left +7.2, +23.3 and +10.0 ps. No gcell overflowed after any of the four sessions, and no antenna
+violation was found.
+
+=====================================  ===========================  ===========================
+figure at SS, global routes            run K                        run M
+=====================================  ===========================  ===========================
+setup after repair                     -50.2 ps, -0.103 ns, 6       -10.9 ps, -0.178 ns, 59
+worst endpoint                         merge node's order register  frame control's closed count
+hold buffers (func FF, shift SS, FF)   1,321, 19, 243               1,174, 1, 122
+=====================================  ===========================  ===========================
+
+The setup figure after hold repair was not measured. Detailed routing started from this database at
+8 threads.
 
 Not run or not checked
 ----------------------
 
-- Everything after global routing, and sign-off.
+- Setup after hold repair; everything after detailed routing, and sign-off.

@@ -181,3 +181,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - weighted congestion 1.132
      - \-
      - 20,260 um2 of cells, 54%
+   * - run M, global routes (Merge nodes mapped alone)
+     - tree matching, repair and hold repair at FF and in shift on the global routes
+     - -10.9 at SS on the global routes, 59 endpoints
+     - -0.178
+     - +7.2 after hold repair
+     - 0 at global routing
+     - \-
+     - 20,795 um2 of cells, 55%
