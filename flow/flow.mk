@@ -70,4 +70,4 @@ check-floorplan: $(PLACED_DATABASE) scripts/check_floorplan.tcl
 # EARLY SIGN-OFF
 .PHONY: check-early
 check-early: $(PLACED_DATABASE)
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) --early $< --out build/signoff/early

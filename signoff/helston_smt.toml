@@ -2,10 +2,14 @@ include = "signoff/helston_smt.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder, which make passes on as -D flow_build=FOLDER.
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 [[mode]]
 name = "func"
