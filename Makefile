@@ -53,6 +53,8 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) check-scan SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) check-gate-copies CHECK_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) check-fourstate || status=1; \
+	$(MAKE) check-fourstate FOURSTATE_NETLIST=$(FLOW_BUILD)/final.v FOURSTATE_BUILD=build/verif/fourstate_netlist \
+	  || status=1; \
 	exit $$status
 
 # WORST PATHS

@@ -364,8 +364,31 @@ of the first full pass, from the RTL of commit e83dd19, holds 21,458 scan flops:
 ``check-scan`` takes the final netlist as ``SCAN_DATABASE=build/flow/final.odb``, as ``make signoff``
 gives it, and the run above was made that way (``make check-scan SCAN_DATABASE=build/flow/final.odb
 VERIF_THREADS=2``). ``SCAN_NETLIST`` takes a netlist file as it is instead, such as ``final.v``.
-``check-fourstate`` simulates RTL only. ``FOURSTATE_RTL`` names a folder of RTL files, and no variable
-gives it a netlist, so it cannot run on the final netlist as it stands.
+``FOURSTATE_NETLIST`` gives ``check-fourstate`` a gate netlist in place of the RTL, with the same bench,
+the register-file models and the kit's RVT models (LVT and SLVT cells take the RVT model of the same name).
+``make signoff`` runs it on the final netlist. On the first full pass's ``final.v`` (about 140,000 cells)
+it compiled in 18 s at 2.2 GB and simulated in 3 to 4 minutes, so its time-out is 900 s.
+
+The first full pass's netlist fails the check, with 26,022 unknown samples and no beat on egress. We
+traced the unknowns to three causes, and none is a fault of the cell models:
+
+- Lane 3's fill registers ``fill[0][1]`` and ``fill[0][2]`` were mapped with next-state logic that
+  reduces to Q AND NOT Q while the lane reset is asserted. That is 0 in the circuit and unknown in
+  simulation, so both registers stay unknown from time zero. From 92 ns the unknown reaches lane 3's
+  credits and head bank, at 108 ns in_ready[3], and then egress. A debug run that forced those two D nets
+  to 0 during reset gave exactly the RTL's counts (3,171 beats, 115 late, 422 ring bytes). The other
+  lanes' copies were mapped differently and reset cleanly.
+- scan_out[15] is unknown from 14.668 to 18.300 ns. Chain 15 ends on ring_out_data[5], a clk_ring
+  register that takes its reset value at the second ring edge, while the bench checks scan_out as a
+  core output from the release of rst_n.
+- scan_out[9] is unknown for 151 samples between 127.571 and 191.579 ns. Chain 9 ends on a data bit of
+  leaf 7's half register, which holds unknown words that bank 1 reads from locations never written. The
+  RTL shows the same bit unknown at the same times, and only hides it because the RTL ties scan_out low.
+
+The first cause is pessimism of the simulation and depends on how synthesis happened to map each lane,
+so the final netlist must be simulated again. The other two come from the bench, which holds scan_out to
+the rules of a control output although after scan insertion it carries the last flop of each chain. The
+check is left as it is and its misses are listed under Limits of these checks.
 
 Each check was seen to fail on a bad input:
 
@@ -375,6 +398,10 @@ Each check was seen to fail on a bad input:
   flops: no scan input or scan_out port is reached from u_frame_control.fill[1][210]``.
 - A netlist with the SE pin of the same flop on in_valid[0], which the trace cannot see: ``SCAN ERROR
   chain 5: 40 of 40 pattern bits wrong after 1343 shifts, and no delay explains it``.
+- The first full pass's netlist with the out_valid register fed from its own QN
+  (``tests/cases/register_without_reset.py``, ``make check-fourstate-case``): the check fails with
+  ``out_valid = x`` at the first sample after the release of rst_n. The case needs that line, since the
+  uncut netlist fails the check too.
 
 Limits of these checks:
 
@@ -449,9 +476,10 @@ Not covered
 - The lane's second ENABLE register. With the lanes on frame control's register a lane that takes
   the change at its first edge still judges every single right, with no cycle to spare, so no run
   fails without it (see Results).
-- Four-state simulation of a netlist. ``check-fourstate`` takes RTL only, and the final netlist is
-  simulated only by the sign-off's gatesim check, which starts from random states and from all ones
-  rather than from unknowns.
+- Four-state simulation of the netlist fails on the first full pass (see above): unknowns from lane 3's
+  fill registers, whose reset logic Icarus cannot resolve, and from scan_out[15] and scan_out[9], which the
+  bench holds to the rules of a control output. The netlist result stands as a miss until the final
+  netlist has been simulated.
 - Counter bits above those that a short run reaches, such as bit 18 of BEATS_OUT. It needs 2^18 beats
   and so at least 2^20 core cycles (0.93 ms), and the specification gives no way to preset a counter.
 - The exact cycle at which in_ready falls under bank or late-queue contention, which the interface
