@@ -96,10 +96,38 @@ worst endpoint                         merge node's order register  frame contro
 hold buffers (func FF, shift SS, FF)   1,321, 19, 243               1,174, 1, 122
 =====================================  ===========================  ===========================
 
-The setup figure after hold repair was not measured. Detailed routing started from this database at
-8 threads.
+After hold repair, the same global routes give -14.5 ps and -0.211 ns at SS, so hold repair cost 3.5 ps.
+The worst endpoints are frame control's closed count and grid floor registers, and merge leaves 6 and 3
+follow at -5.3 and -5.2 ps.
+
+Detailed routing
+----------------
+
+The router started from this database at 8 threads, with no iteration cap. The first three iterations
+rip up every net and the later ones work around the markers::
+
+    iteration   markers   time      peak
+    0           67,666    38:33     41.2 GB
+    1           16,666    42:45     42.6 GB
+    2           14,094    34:26     42.6 GB
+    3            3,311    16:32
+    4            2,041     5:18
+    5            1,708     4:06
+    6            1,289     4:11
+    7            1,201     3:23
+    8            1,027     5:18
+    9              900     9:20
+    10             668    12:02
+    11             418    17:20
+
+Against run J, the first iterations left about as many markers (67,619 and 19,387) and the third 17%
+fewer. Of the first iteration's markers, 41,000 were on M2, most of them end-of-line keep-outs and shorts.
+By the eighth iteration 1,201 were left, 554 of them on M2, 238 on M3 and 256 on M4, and 76 M1 spacing
+markers at the cells' pins. The later iterations use less than two of the eight threads, since the
+markers left lie in few regions, and so take longer each. The markers still fell by a quarter to a third
+in each iteration, and the router was still running when this record was written.
 
 Not run or not checked
 ----------------------
 
-- Setup after hold repair; everything after detailed routing, and sign-off.
+- The end of detailed routing, extraction, the ECO and sign-off.

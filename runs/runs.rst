@@ -189,3 +189,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 0 at global routing
      - \-
      - 20,795 um2 of cells, 55%
+   * - run M, detailed routing (Merge nodes mapped alone)
+     - detailed routing at 8 threads, no iteration cap; still running at the stop
+     - -14.5 at SS on the global routes after hold repair
+     - -0.211
+     - \-
+     - \-
+     - 67,666 router markers in the first iteration, 418 after the twelfth
+     - \-
