@@ -23,9 +23,11 @@ if {$overflow_gcells} {
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7 as in global routing. The router runs until it leaves no marker or reaches its own
-# limit of iterations, and the markers left stand in its report for sign-off to judge.
+# limit of iterations, and the markers left stand in its report for sign-off to judge. It writes its routes only
+# when it stops, so each iteration's markers are written as well: run M's router took 24 minutes an iteration on
+# its last few hundred markers and was ended with the session.
 source flow/routing_layers.tcl
-detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt -verbose 1
+detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # CHECKS
 check_routes detail_route

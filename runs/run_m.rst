@@ -119,13 +119,25 @@ rip up every net and the later ones work around the markers::
     9              900     9:20
     10             668    12:02
     11             418    17:20
+    12             385    23:50
+    13             349    24:43
 
 Against run J, the first iterations left about as many markers (67,619 and 19,387) and the third 17%
 fewer. Of the first iteration's markers, 41,000 were on M2, most of them end-of-line keep-outs and shorts.
 By the eighth iteration 1,201 were left, 554 of them on M2, 238 on M3 and 256 on M4, and 76 M1 spacing
 markers at the cells' pins. The later iterations use less than two of the eight threads, since the
-markers left lie in few regions, and so take longer each. The markers still fell by a quarter to a third
-in each iteration, and the router was still running when this record was written.
+markers left lie in few regions, and so take longer each: the thirteenth and fourteenth took 24 minutes
+each, on about 1.2 cores, and cut the markers by only 8 to 9%. Of the 349 left after the fourteenth, 158
+are on M2, 55 on M3, 68 on M4 and 46 are M1 spacing markers at the cells' pins. The router was still
+running when this record was written. It could not finish before the end of the session, which ends its
+processes, and the router writes its routes only when it stops.
+
+We tried once whether a stopped router can take up its work from a saved database, on run J's routed
+database at 6 threads with five iterations. It read the routes, but its first iteration reached 41.1 GB,
+like a fresh start, and it stopped after 18 minutes on a scan flop's SE pin that had no access point
+(DRT-1231, ``u_ring_bridge.snapshot_dropped[101]``). A saved database is therefore no cheap way to resume.
+The router now writes its markers after each iteration (``-drc_report_iter_step 1``), so the next run
+shows where the last markers lie even if it is stopped.
 
 Not run or not checked
 ----------------------
