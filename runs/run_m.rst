@@ -139,6 +139,34 @@ like a fresh start, and it stopped after 18 minutes on a scan flop's SE pin that
 The router now writes its markers after each iteration (``-drc_report_iter_step 1``), so the next run
 shows where the last markers lie even if it is stopped.
 
+Stage times
+-----------
+
+Each OpenROAD session's wall time and peak resident memory, from ``logs/stage_times.txt``, at 8 threads
+(legalization, which CI also runs, at 2). Each stage is followed by a short session of 13 to 25 s that
+checks the other mode's constraints on its database, and the total includes those and the floorplan
+check:
+
+==========================  ==========  ===========
+stage                       wall time   peak memory
+==========================  ==========  ===========
+floorplan                   2.2 min     2.2 GB
+scan_swap                   2.0 min     2.1 GB
+place                       3.1 min     2.1 GB
+scan_stitch                 0.6 min     1.3 GB
+legalize                    3.1 min     2.3 GB
+detail_place                30.8 min    2.8 GB
+cts                         38.0 min    3.5 GB
+global_route                20.3 min    5.1 GB
+route_repair                8.9 min     4.1 GB
+route_hold, three sessions  12.6 min    4.1 GB
+total to the router         2 h 06 min
+==========================  ==========  ===========
+
+Synthesis is not timed there. The router had run for over four hours at this stop (fourteen iterations,
+242 minutes, after 9 minutes of set-up and pin access), so a clean ``make signoff`` takes well over six hours as the
+flow stands, and the router's tail is the first thing to make faster.
+
 Not run or not checked
 ----------------------
 
