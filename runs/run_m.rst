@@ -121,6 +121,7 @@ rip up every net and the later ones work around the markers::
     11             418    17:20
     12             385    23:50
     13             349    24:43
+    14             321    38:50
 
 Against run J, the first iterations left about as many markers (67,619 and 19,387) and the third 17%
 fewer. Of the first iteration's markers, 41,000 were on M2, most of them end-of-line keep-outs and shorts.
@@ -128,8 +129,9 @@ By the eighth iteration 1,201 were left, 554 of them on M2, 238 on M3 and 256 on
 markers at the cells' pins. The later iterations use less than two of the eight threads, since the
 markers left lie in few regions, and so take longer each: the thirteenth and fourteenth took 24 minutes
 each, on about 1.2 cores, and cut the markers by only 8 to 9%. Of the 349 left after the fourteenth, 158
-are on M2, 55 on M3, 68 on M4 and 46 are M1 spacing markers at the cells' pins. The router was still
-running when this record was written. It could not finish before the end of the session, which ends its
+are on M2, 55 on M3, 68 on M4 and 46 are M1 spacing markers at the cells' pins. The fifteenth
+iteration left 321 and ran on a single core for 39 minutes, beside CI and three global routing sessions,
+and its M1 spacing markers rose from 46 to 50. The router was still running when this record was written. It could not finish before the end of the session, which ends its
 processes, and the router writes its routes only when it stops.
 
 We tried once whether a stopped router can take up its work from a saved database, on run J's routed
@@ -163,9 +165,9 @@ route_hold, three sessions  12.6 min    4.1 GB
 total to the router         2 h 06 min
 ==========================  ==========  ===========
 
-Synthesis is not timed there. The router had run for over four hours at this stop (fourteen iterations,
-242 minutes, after 9 minutes of set-up and pin access), so a clean ``make signoff`` takes well over six hours as the
-flow stands, and the router's tail is the first thing to make faster.
+Synthesis is not timed there. The router had run for almost five hours at this stop (fifteen iterations,
+281 minutes, after 9 minutes of set-up and pin access), so a clean ``make signoff`` takes well over six
+hours as the flow stands, and the router's tail is the first thing to make faster.
 
 Not run or not checked
 ----------------------

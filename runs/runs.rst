@@ -195,5 +195,5 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - -0.211
      - \-
      - \-
-     - 67,666 router markers in the first iteration, 349 after the fourteenth
+     - 67,666 router markers in the first iteration, 321 after the fifteenth
      - \-
