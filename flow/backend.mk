@@ -6,8 +6,13 @@ $(eval $(call flow_stamp,global_route,$(FLOW_BUILD)/cts.odb flow/global_route.tc
 $(eval $(call flow_stamp,route_repair,$(FLOW_BUILD)/global_route.odb flow/route_repair.tcl flow/routing_layers.tcl \
   $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,route_hold,$(FLOW_BUILD)/route_repair.odb flow/route_hold.tcl flow/routing_layers.tcl $(FLOW_SETTINGS)))
+# DETAIL_ROUTE_END_ITER stops the router after that many iterations, for a pass that measures the stages after it
+# while the router's tail is too slow for a session. Empty, the router runs to its own end. The cap is part of the
+# stage's stamp, so a capped database never stands in for a full one.
+DETAIL_ROUTE_END_ITER ?=
+export DETAIL_ROUTE_END_ITER
 $(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl flow/routing_layers.tcl \
-  flow/route_checks.tcl $(FLOW_SETTINGS)))
+  flow/route_checks.tcl $(FLOW_SETTINGS),$(DETAIL_ROUTE_END_ITER)))
 $(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef \
   flow/eco_repair.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,hold_repair,$(FLOW_BUILD)/eco_repair.odb $(FLOW_BUILD)/detail_route.spef \

@@ -1,5 +1,19 @@
 source flow/common.tcl
 source flow/route_checks.tcl
+
+# ITERATION CAP
+# Set only for a pass that measures the later stages (DETAIL_ROUTE_END_ITER in the back-end make file).
+set route_args {}
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && $::env(DETAIL_ROUTE_END_ITER) ne ""} {
+  set end_iteration $::env(DETAIL_ROUTE_END_ITER)
+  if {![string is integer -strict $end_iteration] || $end_iteration < 1} {
+    utl::error FLW 176 "DETAIL_ROUTE_END_ITER must be a positive iteration count, not '$end_iteration'"
+  }
+  # The router counts its iterations from 0, and stops after the one that its end iteration names.
+  lappend route_args -droute_end_iter [expr {$end_iteration - 1}]
+  utl::warn FLW 177 "the router stops after $end_iteration iterations, whatever markers are left"
+}
+
 read_db $flow_build/route_hold.odb
 file mkdir $flow_build/reports
 
@@ -27,7 +41,7 @@ if {$overflow_gcells} {
 # when it stops, so each iteration's markers are written as well: run M's router took 24 minutes an iteration on
 # its last few hundred markers and was ended with the session.
 source flow/routing_layers.tcl
-detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $flow_build/reports/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
 
 # CHECKS
 check_routes detail_route
