@@ -149,18 +149,32 @@ other jobs. After detailed placement its total negative slack was almost three t
 global routes the three clocks spread over 39.8 ps (run M 31.5 ps).
 
 Repair on the global routes then left run Q 95.7 ps short at SS on 521 endpoints, worst at the sorter's
-first_events registers, where run M was left 10.9 ps short at frame control's closed count. The band
-north of the row, where the sorter stands, lost the tracks that the south one gained, which is the likely
-cost at the sorter's inputs from frame control, but the path was not traced. So the row's step is not
-committed: it relieves the band south of the row, and the sorter's input paths need their own fix before
-a run with it goes to detailed routing.
+first_events registers, where run M was left 10.9 ps short at frame control's closed count. The worst
+path was traced on run Q's repaired database (global-route parasitics, func at SS). It runs from
+``u_sorter.input_events[225]`` to ``u_sorter.first_events[259]`` through 28 cells, most of them a chain of
+MAJx2 carries of the key compare, about 800 ps of logic. Its first net, from an SDFHx4 to three loads
+(25.0 fF), takes 60.3 ps of wire, with a slew of 191.6 ps at the first load. The launch register hangs on
+the fourth column's tree of the north band and the capture register on the third's, and at SS the launch
+clock arrives 312.6 ps after the edge and the capture clock 247.2 ps, 65.4 ps apart, of which common-path
+pessimism removal gives back 18.3 ps. The repair's log shows it held on this endpoint at -95.7 ps from
+its 56th pass to its last. The next worst, another of the sorter's compares, was left at -33.3 ps, and
+the rest at -28.5 ps or better: merge leaves' next_item, the lanes' entry registers, frame control's
+first_key and watermark, and the egress output hold. Grouped by start and end register, run M's failing endpoints on its repaired global routes were
+all within 11.0 ps.
+
+So run Q's loss is not the band's tracks, as the record first guessed, but one compare path that crosses
+a column boundary of the north band's trees, where the two columns' clocks arrive 65.4 ps apart at SS.
+That is within the 80 ps skew target, but the compare has no slack to give, and the repair stopped on it. The row's step is not
+committed. A run with it needs the sorter's registers on one column's tree, or the two columns matched
+closer, before it can be judged against run M at global route.
 
 Not run or not checked
 ----------------------
 
 - The global router variants were judged by their overflow and layer use only; none was detail-routed to
   the end.
-- Run Q's hold repair was running at this update, and why the sorter's inputs lost setup was not traced.
+- Why run Q's two north-band columns arrive 65.4 ps apart at the sorter, when the tree matching held the
+  three clocks' spread to 39.8 ps, was not traced.
 - The global route stage now counts the overflowed gcells after the tree matching. Neither that change nor
   the clock tree fix has yet run under make on the main line.
 - Run M's global route report holds two gcells at capacity 24 and usage 25 (x = 163.6 to 169.3 um,
