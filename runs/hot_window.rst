@@ -154,25 +154,58 @@ path was traced on run Q's repaired database (global-route parasitics, func at S
 ``u_sorter.input_events[225]`` to ``u_sorter.first_events[259]`` through 28 cells, most of them a chain of
 MAJx2 carries of the key compare, about 800 ps of logic. Its first net, from an SDFHx4 to three loads
 (25.0 fF), takes 60.3 ps of wire, with a slew of 191.6 ps at the first load. The launch register hangs on
-the fourth column's tree of the north band and the capture register on the third's, and at SS the launch
+the fifth column's tree of the north band and the capture register on the fourth's (trunk taps
+``clock_trunk_column_4`` and ``_3``, counted from 0 at the west edge), and at SS the launch
 clock arrives 312.6 ps after the edge and the capture clock 247.2 ps, 65.4 ps apart, of which common-path
 pessimism removal gives back 18.3 ps. The repair's log shows it held on this endpoint at -95.7 ps from
 its 56th pass to its last. The next worst, another of the sorter's compares, was left at -33.3 ps, and
 the rest at -28.5 ps or better: merge leaves' next_item, the lanes' entry registers, frame control's
-first_key and watermark, and the egress output hold. Grouped by start and end register, run M's failing endpoints on its repaired global routes were
-all within 11.0 ps.
+first_key and watermark, and the egress output hold. Grouped by start and end register, run M's failing
+endpoints on its repaired global routes were all within 11.0 ps.
 
-So run Q's loss is not the band's tracks, as the record first guessed, but one compare path that crosses
-a column boundary of the north band's trees, where the two columns' clocks arrive 65.4 ps apart at SS.
-That is within the 80 ps skew target, but the compare has no slack to give, and the repair stopped on it. The row's step is not
-committed. A run with it needs the sorter's registers on one column's tree, or the two columns matched
-closer, before it can be judged against run M at global route.
+So run Q's loss lies not in the band's tracks, as the record first guessed, but at one compare that
+crosses a column boundary of the north band's trees, where the two columns' clocks arrive 65.4 ps apart at
+SS. That is within the 80 ps skew target, but the compare has no slack to give, and the repair stopped on
+it. Run R, below, takes the clock term away and finds the rest of the loss in where the compare stands.
+The row's step is not committed.
+
+Run R: the sorter on one column's trees
+---------------------------------------
+
+Run R is run Q with one change in a copy of the clock tree stage: every register of the sorter takes the
+trees of the column that holds most of them, so that no compare inside the sorter crosses the trunk's
+east-west split. The stage counted 1,160 sorter registers over four columns (570 in the fourth from the
+west, 358 in the fifth, 216 in the third and 16 in the second) and put them all on the fourth column's
+trees. It ran from run Q's detailed placement, at 4 threads beside run Q's router. Setup at SS:
+
+====================================  ======================  ======================
+stage                                 run Q                   run R
+====================================  ======================  ======================
+clock trees, after repair             -47.9 ps, -6.9 ns       -82.6 ps, -15.8 ns
+global routes, before repair          -180.9 ps, -66.3 ns     -101.8 ps, -91.8 ns
+repair on the global routes           -95.7 ps, -5.5 ns       -57.1 ps, -3.0 ns
+failing endpoints after that repair   521                     297
+clocks' spread on the global routes   39.8 ps                 51.9 ps
+====================================  ======================  ======================
+
+The worst endpoint after repair is still ``u_sorter.first_events[259]``, now from
+``u_sorter.input_events[226]``. Both clocks now come from the same column, and the launch and capture
+arrivals, less the common-path pessimism, differ by about 11 ps. But the launch register, an SDFHx3,
+drives 21.0 fF, its output takes 117.8 ps, its wire 36.9 ps more, and a BUFx2 to five loads 55.4 ps, before
+the compare's carry chain starts. The chain stands at x = 137 to 185 um just north of the row. On run M's
+repaired global routes, the worst path into the same register starts at ``u_sorter.input_start[1]``,
+whose output takes 66.5 ps into 6.5 fF, and meets setup by 9.3 ps; its carry chain stands at x = 55 to
+83 um, in the band of the bank row west of the banks. So the two placements put the sorter's compares in
+different places, and in runs Q and R the compare's inputs stand far from its chain. The shared column
+removes the clock term but widens the clocks' spread by 12 ps, and is not kept.
 
 Not run or not checked
 ----------------------
 
 - The global router variants were judged by their overflow and layer use only; none was detail-routed to
   the end.
+- Run R stopped after hold repair on its global routes and was not detail-routed. Why the placer put runs
+  Q and R's sorter compare at x = 137 to 185 um, far from its inputs, was not traced.
 - Why run Q's two north-band columns arrive 65.4 ps apart at the sorter, when the tree matching held the
   three clocks' spread to 39.8 ps, was not traced.
 - The global route stage now counts the overflowed gcells after the tree matching. Neither that change nor
