@@ -512,8 +512,10 @@ added, to be 52% full at an aspect ratio of 4:1. The outline is frozen at that s
 lanes 0 to 7 west to east along the south edge, egress across the north edge, ring and test on the east
 edge, clock and reset on the west edge at mid-height.
 
-The frame banks stand in one row at mid-height in the middle of the block, as mirrored pairs whose pin edges
-face a shared channel of about 12 um, which holds each bank's write, address and read-data registers and
+The frame banks stand in one row in the middle of the block, one 2.16 um step of the macros' grid north
+of the core's mid-height, so that the band south of the row, which carries the crossbar's writes into
+the banks, has the more tracks (runs, The router's hot window south of the bank row). They stand as
+mirrored pairs whose pin edges face a shared channel of about 12 um, which holds each bank's write, address and read-data registers and
 their hold buffers. The late queue stands at one end of the row. Each ingress lane sits in a column under
 its own pins. The crossbar sits south of the bank row, and the capture queues stand beside the row, those of
 lanes 0 to 3 west of it and those of lanes 4 to 7 east of it. Every queue head feeds the crossbar's

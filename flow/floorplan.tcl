@@ -74,8 +74,11 @@ set row_width [expr {$bank_count / 2 * (2 * $bank_width + $bank_channel_width) +
 set core_center_x [expr {$margin + $core_width / 2}]
 set core_center_y [expr {$margin + $core_height / 2}]
 set x [on_grid [expr {$core_center_x - $row_width / 2}] $margin $site_width]
-set bank_y [on_grid [expr {$core_center_y - $bank_height / 2}] 0 $macro_y_grid]
-set queue_y [on_grid [expr {$core_center_y - $queue_height / 2}] 0 $macro_y_grid]
+# The row stands one grid step north of the core's centre line: the band south of it carries the crossbar's
+# writes into the banks and needed more horizontal tracks than the band north of it (run M, make window-demand).
+set bank_row_rise $macro_y_grid
+set bank_y [on_grid [expr {$core_center_y - $bank_height / 2 + $bank_row_rise}] 0 $macro_y_grid]
+set queue_y [on_grid [expr {$core_center_y - $queue_height / 2 + $bank_row_rise}] 0 $macro_y_grid]
 foreach {west east} $banks {
   place_macro -macro_name $west -location [list $x $bank_y] -orientation MY
   set x [expr {ceil(($x + $bank_width + $bank_channel_width - $margin) / $site_width) * $site_width + $margin}]

@@ -61,7 +61,7 @@ if {$utilization < $target_utilization - 0.005 || $utilization > 0.60} {
 }
 
 # MACRO ROW
-# The banks stand in one row at mid-height, alternately MY and R0 from the west, so that each pair's pin edges face a
+# The banks stand in one row near mid-height, alternately MY and R0 from the west, so that each pair's pin edges face a
 # channel of about 12 um and pairs stand back to back. The late queue closes the row with its pins facing away.
 set banks {}
 set queues {}
