@@ -221,3 +221,19 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - weighted congestion 1.105 (run M 1.132); 0 at global routing, south window 80.3% (run M 88.4%)
      - \-
      - \-
+   * - run R, the sorter on one column's trees (The router's hot window south of the bank row)
+     - run Q with the sorter's registers on one column's clock trees; hold repair on the global routes
+     - -57.1 at SS after repair on the global routes (run Q -95.7), -101.8 before it
+     - -3.0 (run Q -5.5)
+     - +9.2 after hold repair (run Q +7.7)
+     - 0 at global routing; clocks' spread 51.9 ps (run Q 39.8 ps)
+     - \-
+     - \-
+   * - run Q, detailed routing (Run Q routed)
+     - detailed routing at 8 threads, stopped after ten iterations, then again with no cap
+     - \-
+     - \-
+     - \-
+     - \-
+     - 64,493 router markers in the first iteration, 178 after the tenth (run M 900)
+     - \-

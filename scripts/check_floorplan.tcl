@@ -61,8 +61,9 @@ if {$utilization < $target_utilization - 0.005 || $utilization > 0.60} {
 }
 
 # MACRO ROW
-# The banks stand in one row near mid-height, alternately MY and R0 from the west, so that each pair's pin edges face a
-# channel of about 12 um and pairs stand back to back. The late queue closes the row with its pins facing away.
+# The banks stand in one row just north of mid-height, alternately MY and R0 from the west, so that each pair's pin
+# edges face a channel of about 12 um and pairs stand back to back. The late queue closes the row with its pins
+# facing away.
 set banks {}
 set queues {}
 foreach inst $macros {
@@ -114,9 +115,12 @@ if {[llength $banks] != $bank_count || [llength $queues] != 1} {
   set row_center_x [microns [expr {($row_west + $row_east) / 2}]]
   set core_center_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
   set core_center_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
-  if {abs($row_center_y - $core_center_y) > 1.08 || abs($row_center_x - $core_center_x) > 1.08} {
-    fail [format "macro row centre (%.2f, %.2f) is off the core centre (%.2f, %.2f)" \
-      $row_center_x $row_center_y $core_center_x $core_center_y]
+  # The plan puts the row one 2.16 um step of the macros' grid north of the core's centre, rounded to that grid
+  # (Helston-SMT specification, Floorplan).
+  set row_rise 2.16
+  if {abs($row_center_y - $core_center_y - $row_rise) > 1.08 || abs($row_center_x - $core_center_x) > 1.08} {
+    fail [format "macro row centre (%.2f, %.2f) is off the core centre (%.2f, %.2f) raised by %.2f um" \
+      $row_center_x $row_center_y $core_center_x $core_center_y $row_rise]
   }
 }
 
