@@ -10,8 +10,8 @@ ports do is specified in the interface document (Helston-SMT interface), and the
 specification (Helston-SMT specification).
 
 The block is not signed off. It will be once a full sign-off run ends in SIGNOFF PASS. The misses that are
-still open are listed under Open items below, and the views described here come from the first full pass
-(run J) until a signed-off database replaces it.
+still open are listed under Open items below. The views described here were last built from the first
+full pass (run J), and come from a signed-off database once there is one.
 
 Chunk width
 -----------
@@ -268,15 +268,15 @@ database is unchanged.
 Open items
 ----------
 
-The block is not signed off, and no view has yet been read by a top. Every miss of run J stands in the
-sign-off's pending list with its figure (runs, First full pass):
+The block is not signed off, and no view has yet been read by a top. Run Q, the newest routed database,
+passes routing, DRC, LVS and static IR drop (the last an estimate on the register files' power), and its
+misses stand in the sign-off's pending list with their figures (runs, Run Q routed):
 
-- routing, where the router stopped with markers left, and the routing check,
-- DRC, and LVS with shorts between VDD and VSS where the router left them,
-- static IR drop, on the estimated power of the register files,
-- setup at SS and hold at FF in functional mode, and hold in shift mode on the scan_in and in_data ports,
-- slew at SS,
-- clock insertion of clk_core, clk_div2 and clk_div4 at SS, and of clk_core at TT.
+- setup at SS and hold at FF in functional mode, and hold in shift mode at TT and FF on the in_data ports,
+- slew at SS, TT and FF, most of it at scan enable buffers.
+
+The clock insertion rows of the pending list still carry run J's figures, as the project's own checks
+have not yet been recorded on run Q.
 
 The ECO stages have run on that routed database since (runs, ECO on the first pass), but no sign-off run has
 judged their result, and the views above come from the routed database without the ECO. No script of the

@@ -235,5 +235,14 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - \-
      - \-
      - \-
-     - 64,493 router markers in the first iteration, 178 after the tenth (run M 900)
+     - 64,493 router markers in the first iteration, 178 after the tenth (run M 900), none after the
+       twentieth (136 minutes)
      - \-
+   * - run Q, sign-off without the ECO (Run Q routed)
+     - finish stage, GDS and signoff run on the routed database with no marker
+     - -169.9 at SS extracted, 3,107 endpoints; +35.0 at TT
+     - -115.3
+     - -10.5 func at FF, -23.2 shift at FF
+     - \-
+     - LVS clean; DRC only in rules that stock blocks break too; 235 pins over the slew limit at SS
+     - 19,449 um2 of cells, 1.27 m of wire

@@ -40,10 +40,10 @@
      - Placed timing closed, run J
    * - setup and hold at SS and FF, both modes, routed
      - no negative slack
-     - func: setup -135.2 ps at SS (1,902 endpoints, TNS -76.0 ns), +59.1 ps at TT, +124.2 ps at FF; hold
-       +19.5 ps at SS, -9.1 ps at FF (21 endpoints). shift: hold -70.2 ps at SS, -62.2 ps at FF, on the
-       scan_in and in_data ports
-     - First full pass, run J, signoff run
+     - func: setup -169.9 ps at SS (3,107 endpoints, TNS -115.3 ns), +35.0 ps at TT, +145.2 ps at FF; hold
+       +23.3 ps at SS, +4.2 ps at TT, -10.5 ps at FF (22 endpoints). shift: hold -10.2 ps at TT and
+       -23.2 ps at FF (133 endpoints), on the in_data ports; no ECO
+     - Run Q routed, signoff run, commit fa2f466
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
      - clk_core 450.3 ps at SS, 378.2 ps at TT, 340.9 ps at FF; clk_div2 453.9 ps and clk_div4 429.5 ps
@@ -60,9 +60,9 @@
      - First full pass, run J, make checks
    * - static IR drop
      - at most 3% per rail
-     - 10.37% on VDD and 10.44% on VSS, at bank 2's register file (estimate: typical-only register file
+     - 1.50% on VDD, at bank 3's register file, and 2.02% on VSS (estimate: typical-only register file
        power)
-     - First full pass, run J, signoff run
+     - Run Q routed, signoff run, commit fa2f466
    * - early sign-off (constraints, exceptions, taps)
      - PARTIAL with no failure
      - 5 of 5 checks passed on the legalized global placement
