@@ -273,10 +273,8 @@ passes routing, DRC, LVS and static IR drop (the last an estimate on the registe
 misses stand in the sign-off's pending list with their figures (runs, Run Q routed):
 
 - setup at SS and hold at FF in functional mode, and hold in shift mode at TT and FF on the in_data ports,
-- slew at SS, TT and FF, most of it at scan enable buffers.
-
-The clock insertion rows of the pending list still carry run J's figures, as the project's own checks
-have not yet been recorded on run Q.
+- slew at SS, TT and FF, most of it at scan enable buffers,
+- clk_core's insertion delay at SS, 371.9 ps against 350 ps.
 
 The ECO stages have run on that routed database since (runs, ECO on the first pass), but no sign-off run has
 judged their result, and the views above come from the routed database without the ECO. No script of the

@@ -139,7 +139,10 @@ Not run or not checked
 - The ECO stages (setup repair by sizing, hold repair, routing) have not run on the routed database, so
   the slack and slew misses above are the router's result as it stands.
 - The integration views were not built from this database.
-- The project's own checks on the final database (insertion delay, skew, clock-path slew, utilization,
-  the SLVT share), the scan flush and the four-state simulation of the final netlist were still running
-  when this record was written; the clock insertion rows of the pending list carry run J's figures.
+- The flow's corner report (``make corners``) on the extracted wires: clk_core's insertion is 329.1 to
+  371.9 ps at SS over 16,278 clock pins, over the 350 ps target, and 243.5 to 293.0 ps at FF; clk_div2
+  reaches 366.9 ps and clk_div4 361.6 ps at SS, within 420 ps. TT was not measured on run Q. The
+  project's other checks on the final database (skew, clock-path slew, utilization, the SLVT share), the
+  scan flush and the four-state simulation of the final netlist were still running when this record was
+  written.
 - Why the router's tile iterations ran on one core for up to 16 minutes each was not looked into.

@@ -46,10 +46,10 @@
      - Run Q routed, signoff run, commit fa2f466
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
-     - clk_core 450.3 ps at SS, 378.2 ps at TT, 340.9 ps at FF; clk_div2 453.9 ps and clk_div4 429.5 ps
-       at SS; skew 65.8 ps (clk_core), 71.0 ps (clk_div2) and 66.4 ps (clk_core to clk_div2) at SS, on
-       the extracted wires
-     - First full pass, run J, make checks
+     - clk_core 371.9 ps at SS and 293.0 ps at FF; clk_div2 366.9 ps and clk_div4 361.6 ps at SS; clock
+       arrival differences between clk_core and the divided clocks within 38.6 ps at SS, TT and FF, on
+       the extracted wires; TT insertion not measured
+     - Run Q routed, make corners and make clock-differences, commit fa2f466
    * - utilization, routed
      - at most 70% (the project's own bound)
      - 55.2% (19,451 um2 of cells and 1,358 um2 of register files in 37,707 um2)
