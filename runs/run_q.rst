@@ -141,8 +141,9 @@ Not run or not checked
 - The integration views were not built from this database.
 - The flow's corner report (``make corners``) on the extracted wires: clk_core's insertion is 329.1 to
   371.9 ps at SS over 16,278 clock pins, over the 350 ps target, and 243.5 to 293.0 ps at FF; clk_div2
-  reaches 366.9 ps and clk_div4 361.6 ps at SS, within 420 ps. TT was not measured on run Q. The
-  project's other checks on the final database (skew, clock-path slew, utilization, the SLVT share), the
-  scan flush and the four-state simulation of the final netlist were still running when this record was
-  written.
+  reaches 366.9 ps and clk_div4 361.6 ps at SS, within 420 ps. The project's clock check (``make
+  checks``) finds clk_core at 317.0 ps at TT and 293.0 ps at FF, its latest sink at SS among the
+  crossbar's event_held registers, and every skew within 80 ps (clk_core 49.5 ps, clk_core to clk_div2
+  38.6 ps at FF). Its other checks (clock-path slew, utilization, the SLVT share), the scan flush and the
+  four-state simulation of the final netlist were still running when this record was written.
 - Why the router's tile iterations ran on one core for up to 16 minutes each was not looked into.

@@ -46,10 +46,10 @@
      - Run Q routed, signoff run, commit fa2f466
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
-     - clk_core 371.9 ps at SS and 293.0 ps at FF; clk_div2 366.9 ps and clk_div4 361.6 ps at SS; clock
-       arrival differences between clk_core and the divided clocks within 38.6 ps at SS, TT and FF, on
-       the extracted wires; TT insertion not measured
-     - Run Q routed, make corners and make clock-differences, commit fa2f466
+     - clk_core 371.9 ps at SS, 317.0 ps at TT, 293.0 ps at FF; clk_div2 366.9 ps and clk_div4 361.6 ps
+       at SS; clock arrival differences between clk_core and the divided clocks within 38.6 ps at SS, TT
+       and FF, on the extracted wires
+     - Run Q routed, make corners, checks and clock-differences, commit fa2f466
    * - utilization, routed
      - at most 70% (the project's own bound)
      - 55.2% (19,451 um2 of cells and 1,358 um2 of register files in 37,707 um2)
