@@ -138,7 +138,9 @@ Not run or not checked
 
 - The ECO stages (setup repair by sizing, hold repair, routing) have not run on the routed database, so
   the slack and slew misses above are the router's result as it stands.
-- The integration views were not built from this database.
+- The integration views were built from this database (``make views``: GDS, abstract LEF, Liberty models
+  at SS, TT and FF, the SDC of each mode and corner, and SPEF), but their check against the block's own
+  port timing (``make check-views``) was still running when this record was written.
 - The flow's corner report (``make corners``) on the extracted wires: clk_core's insertion is 329.1 to
   371.9 ps at SS over 16,278 clock pins, over the 350 ps target, and 243.5 to 293.0 ps at FF; clk_div2
   reaches 366.9 ps and clk_div4 361.6 ps at SS, within 420 ps. The project's clock check (``make
