@@ -14,9 +14,10 @@ export DETAIL_ROUTE_END_ITER
 $(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl flow/routing_layers.tcl \
   flow/route_checks.tcl $(FLOW_SETTINGS),$(DETAIL_ROUTE_END_ITER)))
 $(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef \
-  flow/eco_repair.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
+  flow/eco_repair.tcl flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,hold_repair,$(FLOW_BUILD)/eco_repair.odb $(FLOW_BUILD)/detail_route.spef \
-  flow/hold_repair.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
+  flow/hold_repair.tcl flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl \
+  $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/routing_layers.tcl flow/route_checks.tcl \
   $(FLOW_SETTINGS)))
 # The final views come from the ECO's database. FINAL_FROM = detail_route takes the routed database as the router

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/route_checks.tcl
+source flow/eco_incremental.tcl
 read_db $flow_build/detail_route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/route_checks.tcl
+source flow/eco_incremental.tcl
 set mode $::env(FLOW_MODE)
 if {$corner ne "FF"} {
   utl::error FLW 110 "hold repair on the routed database runs at FF, not $corner"
