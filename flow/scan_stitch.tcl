@@ -101,8 +101,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
 # SCAN ENABLE TREE
 # scan_enable has a load on every flop, and repair_design takes longer on that one net than on the rest of the
-# design. It gets a two-level tree here from the chains' order, which follows placement: a BUFx4 for each run of 32
-# flops along a chain and a BUFx12 for each chain. Repair at detailed placement sizes them as the wires need.
+# design. It gets a tree here from the chains' order, which follows placement: a BUFx4 for each run of 32 flops
+# along a chain, and above the runs a tree that halves each chain's runs by position until a net has at most four
+# loads, with a BUFx4 at the centre of each half, under a BUFx12 for each chain. On run Q, where each chain's BUFx12
+# drove all of its runs' buffers on one net, repair left nets of 150 um with 18 loads, and 198 run buffers took
+# 380 to 433 ps of slew at SS once routed, against the 320 ps limit. Repair at detailed placement sizes the tree's
+# buffers and buffers its long wires as they need.
 proc place_at_centroid {inst members} {
   set x 0
   set y 0
@@ -115,10 +119,58 @@ proc place_at_centroid {inst members} {
   $inst setPlacementStatus PLACED
 }
 
+# Splits the loads in two by position across their wider extent, so that each half is as compact as the loads
+# allow.
+proc split_by_position {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [$load getLocation] $axis] [$load getName] $load]
+  }
+  set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] { lindex $entry 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+proc connect_enable_tree {net loads name} {
+  global block node_buffer enable_tree_max_loads
+  if {[llength $loads] <= $enable_tree_max_loads} {
+    foreach load $loads {
+      [$load findITerm A] connect $net
+    }
+    return 0
+  }
+  set count 0
+  foreach half [split_by_position $loads] side {0 1} {
+    if {[llength $half] == 1} {
+      [[lindex $half 0] findITerm A] connect $net
+      continue
+    }
+    set half_net [odb::dbNet_create $block ${name}_$side]
+    set buffer [odb::dbInst_create $block $node_buffer ${name}_${side}_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $half_net
+    place_at_centroid $buffer $half
+    incr count [expr {1 + [connect_enable_tree $half_net $half ${name}_$side]}]
+  }
+  return $count
+}
+
 set scan_enable [[$block findBTerm scan_enable] getNet]
 set chain_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set run_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set node_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set run_length 32
+set enable_tree_max_loads 4
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set chain_net [odb::dbNet_create $block scan_enable_chain_$chain]
@@ -126,19 +178,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   [$driver findITerm A] connect $scan_enable
   [$driver findITerm Y] connect $chain_net
   place_at_centroid $driver $order
+  set run_buffers {}
   for {set first 0} {$first < [llength $order]} {incr first $run_length} {
     set run [lrange $order $first [expr {$first + $run_length - 1}]]
     set run_net [odb::dbNet_create $block scan_enable_chain_${chain}_$first]
     set buffer [odb::dbInst_create $block $run_buffer scan_enable_chain_${chain}_${first}_buffer]
-    [$buffer findITerm A] connect $chain_net
     [$buffer findITerm Y] connect $run_net
     place_at_centroid $buffer $run
+    lappend run_buffers $buffer
     foreach inst $run {
       set enable [$inst findITerm SE]
       $enable disconnect
       $enable connect $run_net
     }
   }
+  set nodes [connect_enable_tree $chain_net $run_buffers scan_enable_chain_${chain}_node]
+  utl::info FLW 47 "chain $chain: scan enable to [llength $run_buffers] runs through $nodes tree buffers"
 }
 global_connect
 
