@@ -133,11 +133,39 @@ The picture of the routed database's units, register files and clock trunk is ``
 in the table of clock arrival differences (``make clock-differences``): every group's worst difference
 lies within 38.6 ps, inside the 80 ps target, at all three corners.
 
+The ECO on the routed database
+------------------------------
+
+The ECO stages then ran on the routed database at 4 threads, beside other runs. The first try of the sizing
+stage stopped when the incremental global route after repair ended with congestion (GRT-0116). That route now
+keeps its overflow and counts it (flow/eco_incremental.tcl), and the second try reported no overflowed gcell.
+On the flow's extraction of the routed wires at SS:
+
+================================  ============================================================================
+stage                             result
+================================  ============================================================================
+setup repair by sizing            1,312 cells resized (519 up, 793 threshold swaps), 166 pin swaps; setup from
+                                  -169.9 ps on 3,107 endpoints to -83.2 ps on 64, the worst at the sorter's
+                                  ``first_events[259]``; 331 s, 5.3 GB
+hold repair, func at FF           54 hold buffers; hold from -10.5 to +5.2 ps
+hold repair, shift at FF          143 hold buffers; hold from -24.3 to +5.1 ps
+ECO routing of 9,360 nets         20,118 markers after the first iteration, 1,497 after the second (41 minutes,
+                                  40.4 GB at 4 threads); the third stopped on a scan input without an access
+                                  point (DRT-1231, ``u_ring_node.allowance[1]``), after 96.5 minutes
+================================  ============================================================================
+
+The stage's second try, which also routes that pin's net again, was stopped after 18 minutes to give the
+machine to run S's detailed routing, so the ECO's database and its sign-off do not exist. The ECO's routing
+rerouted every net on a resized cell's pins, and at 9,360 nets it cost as much memory as the detailed router
+and most of its time. Since the kit's R, L and SL cells differ only in their threshold implant layers, a
+threshold swap in place now keeps its wires: run again with that rule, the sizing stage's list fell from
+2,690 to 1,286 nets, with the same repair (-83.2 ps on 64 endpoints).
+
 Not run or not checked
 ----------------------
 
-- The ECO stages (setup repair by sizing, hold repair, routing) have not run on the routed database, so
-  the slack and slew misses above are the router's result as it stands.
+- The ECO's routing did not finish (above), so the slack and slew misses of the sign-off tables are the
+  router's result as it stands.
 - The integration views were built from this database (``make views``: GDS, abstract LEF, Liberty models
   at SS, TT and FF, the SDC of each mode and corner, and SPEF), but their check against the block's own
   port timing (``make check-views``) was still running when this record was written.
