@@ -528,7 +528,9 @@ packer and the egress register at the centre of the north band.
 
 clk_core enters at the west edge. Its trunk runs east on M6 and M7 at five times the minimum width and twice
 the spacing, in SLVT cells, and each unit region takes one branch, which feeds both its clk_core registers
-and its clock gate. The trees are matched on the placement's wires and again on the global routes. Power
+and its clock gate. The trees are matched on the placement's wires. On the global routes the delay buffers of
+that matching come out and every root takes its first size again, and the trees are matched afresh, so that the
+latest tree as built sets the target rather than a tree padded on the placement's wires. Power
 uses M1 and M2 rails, M5 and M7 straps, narrow M6 straps that join them (M5 on a close pitch over the
 macros) and M8 and M9 straps that carry the block's supply pins. M6 carries no via stack, since the bank
 row's horizontal crossings need its tracks. Signals stay on M2 to M7.

@@ -65,6 +65,32 @@ proc tree_arrivals {roots} {
   return $result
 }
 
+# EARLIER DELAY BUFFERS
+# Matching only ever adds delay, so a tree padded on the placement's wires would set the target on the routes. The
+# buffers of the earlier matching come out and each root goes back to the size that the clock tree stage gave it.
+proc strip_delays {roots} {
+  set db [ord::get_db]
+  set base_sizes {clk_core BUFx12f_ASAP7_75t_SL clk_div2 ICGx4_ASAP7_75t_L clk_div4 ICGx4_ASAP7_75t_L}
+  set removed 0
+  dict for {root entry} $roots {
+    lassign $entry clock region pin
+    while {1} {
+      set net [$pin getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^clock_(route_)?delay_\d+$} [[$driver getInst] getName]]} break
+      set delay [$driver getInst]
+      set input_net [[$delay findITerm A] getNet]
+      $pin disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      $pin connect $input_net
+      incr removed
+    }
+    [[ord::get_db_block] findInst $root] swapMaster [$db findMaster [dict get $base_sizes $clock]]
+  }
+  utl::info FLW 84 "$removed delay buffers of the earlier matching taken out"
+}
+
 # TREE MATCHING
 # Every tree's mean arrival is brought to within 8 ps of the latest tree's, so that registers of either clock that
 # exchange data see the same edge in every region. A tree short by more than 30 ps gets a delay buffer ahead of
@@ -82,6 +108,11 @@ proc match_trees {roots wire_model delay_prefix} {
     clk_div4 {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L}]
   set delay_count 0
   set target ""
+  if {$wire_model eq "global_routing"} {
+    global_route -start_incremental
+    strip_delays $roots
+    global_route -end_incremental -allow_congestion
+  }
   estimate_parasitics -$wire_model
   for {set round 1} {$round <= 16} {incr round} {
     set arrivals [tree_arrivals $roots]

@@ -213,7 +213,9 @@ set clock_cells [get_lib_cells {*/BUFx*_ASAP7_75t_SL */CKINVDC*_ASAP7_75t_SL}]
 # the trunk splits east and west, and each half drives one inverter in the middle of each of its four columns, so
 # that every column is fed at nearly the same wire length from the root. Inverters drive the long trunk wires in
 # half the time of buffers, and the four of them on every path keep the clock's sense.
-set trunk_inverter CKINVDCx20_ASAP7_75t_SL
+# The trunk takes CKINVDCx12 rather than CKINVDCx20. Extraction gives the wide trunk the resistance of a
+# minimum-width wire, so most of each stage's delay is that resistance charging the next inverter's input.
+set trunk_inverter CKINVDCx12_ASAP7_75t_SL
 set center_x [expr {$core_x + $core_width / 2}]
 set root [add_buffer BUFx12f_ASAP7_75t_SL clock_trunk_root $clock_net [expr {$core_x + 0.5}] $trunk_y]
 set feed [add_buffer $trunk_inverter clock_trunk_feed [[$root findITerm Y] getNet] \
