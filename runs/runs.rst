@@ -246,3 +246,28 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - \-
      - LVS clean; DRC only in rules that stock blocks break too; 235 pins over the slew limit at SS
      - 19,449 um2 of cells, 1.27 m of wire
+   * - run Q, ECO (Run Q routed)
+     - sizing and hold repair on the routed database; ECO routing stopped
+     - -83.2 at SS on the flow's extraction after sizing, 64 endpoints
+     - -0.8
+     - +5.2 func at FF, +5.1 shift at FF
+     - 0 after the incremental global routes
+     - 1,497 router markers after the ECO routing's second iteration; stopped on DRT-1231
+     - 1,312 cells resized, 197 hold buffers
+   * - run S, synthesis buffers removed (Run S)
+     - four placements with remove_buffers, three diverged (GPL-0307); detailed placement of the fourth
+     - -128.7 at detailed placement (run Q -81.1)
+     - -134.3
+     - \-
+     - \-
+     - \-
+     - leaf 7's load enable through a chain of 19 buffers
+   * - run S (Run S)
+     - leaf buffers mapped on their own, placer stopped at an overflow of 0.15; hold repair on the global
+       routes, then detailed routing
+     - +2.6 at detailed placement, -86.3 on the global routes before repair, -39.2 after it
+     - 0, -36.4, -0.1
+     - +9.2 after hold repair
+     - 0 at global routing
+     - \-
+     - 20,419 um2 at detailed placement

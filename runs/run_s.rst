@@ -1,0 +1,114 @@
+Run S: leaf buffers mapped on their own
+=======================================
+
+Run Q's sign-off failed setup at SS by 169.9 ps on 3,107 endpoints, and every path at the head of the list
+ran from the sorter's leaf load (``leaf_load_count``, ``leaf_load_events``, ``leaf_load_stream``) into the
+merge leaves (Run Q routed). Run S is the flow with the leaf buffers mapped apart from the rest of the
+netlist, a scan enable tree built by position, and the clock trunk and matching changed after an analysis
+of run Q's clock insertion.
+
+Cause
+-----
+
+We traced the two worst paths on run Q's routed database, with the cells' positions:
+
+=================================================  =========================================================
+path                                               cells along it, x in um
+=================================================  =========================================================
+``leaf_load_count[2]`` to leaf 5's ``head_item``   sorter 171, ABC buffer 333, repair buffers 327, 237, 98,
+(-169.9 ps)                                        AND3 65, repair buffers 66 to 235, leaf 5 at 332
+``leaf_load_events[57]`` to leaf 7's               sorter 230, buffers 250, 325, 325, 224, 122, ABC buffer
+``half_events[317]`` (-157.1 ps)                   59, buffers 59, 133, 236, leaf 7 at 324
+=================================================  =========================================================
+
+Both cross the die three times. In the flat netlist, ABC had mapped the eight leaves as one network. The
+AND3 on the first path was a decode of the leaf load that five leaves shared, and the BUFx3 on the second
+was one of ABC's fanout buffers, which served loads in the west and the east leaves alike. The placer put
+each of them at one end of the span of its loads. The same mapping had also merged the leaves' copies of
+the load's first key (``load_first_key``), which the RTL keeps in every leaf so that each node's compare
+starts beside it: 26 of the 104 flops were left.
+
+Fix
+---
+
+Synthesis keeps the eight leaf buffers as modules through mapping, as it already did for the merge nodes,
+and flattens them afterwards with the register names unchanged. Every leaf then decodes the load itself and
+has its own fanout buffers, and the 104 key flops stay. The netlist has 21,552 flops (run Q 21,458) and
+18,169 um2 of cells (run Q 18,018).
+
+Attempts on the way
+-------------------
+
+Removing every synthesis buffer before placement was the other fix considered (the stock flow's
+``remove_buffers`` ahead of timing-driven placement). It did not serve:
+
+=========================================================  =================================================
+try                                                        result
+=========================================================  =================================================
+``remove_buffers``, routability- and timing-driven         20,930 buffers removed; the placer kept 6,241
+placement                                                  resizer buffers at an overflow of 0.63, then
+                                                           diverged (GPL-0307)
+``remove_buffers``, routability-driven                     diverged at iteration 270 (HPWL +28% in ten
+                                                           iterations)
+``remove_buffers``, step limit 1.03                        placed; at detailed placement -128.7 ps, TNS
+                                                           -134.3 ns, 5,232 endpoints (run Q -81.1 ps,
+                                                           -32.0 ns): electrical repair drove leaf 7's load
+                                                           enable (520 loads) through a chain of 19 BUFx12f,
+                                                           and the sorter's register stood at x = 56 um
+``repair_design -buffer_gain 4.0`` on that placement       the option is deprecated here, and the session
+                                                           stopped (EST-0104)
+synthesis buffers kept, leaves apart, stock step limit     diverged (GPL-0307)
+the same at a step limit of 1.03                           diverged at iteration 670: overflow from 0.153 to
+                                                           0.239 and HPWL +20% in twenty iterations
+the same at a step limit of 1.02                           overflow still 0.35 after 3,340 iterations, stopped
+the same at 1.03, stopping at an overflow of 0.15          placed in 659 iterations; kept
+=========================================================  =================================================
+
+The synthesis buffers stay. The fanout trees that ABC builds inside each leaf are local to the leaf, and
+the resizer's own repair builds chains on nets of hundreds of loads (leaf 7's enable above).
+
+Scan enable tree
+----------------
+
+On run Q, the BUFx12 of each scan chain drove the buffers of all its 45 runs of 32 flops on one net, and
+repair left nets of up to 150 um with 18 loads on them: 198 run buffers took 380 to 433 ps of slew at SS
+once routed, against 320 ps. The scan stitch now hangs each chain's run buffers from a tree that halves them
+by position until a net has at most four loads, 30 BUFx4 a chain.
+
+Clock trees
+-----------
+
+An analysis of run Q's clock trees on its extracted wires found two causes of clk_core's 371.9 ps at SS.
+Its trunk takes 189 to 213 ps to the column taps, about half of it wire: the trunk is routed wide, but the
+extraction rules know one width for M6, so every CKINVDCx20 sits behind about 1.4 kOhm of wire. And all 61
+trees carried matching delay buffers, 120 in all, 25.7 to 45.2 ps on each register tree, because the
+matching on the global routes started from the trees already padded on the placement's wires. With
+CKINVDCx12 in the trunk, run Q's trees reached 356.9 ps at SS (resized in place on the extracted wires).
+Run S's trunk takes CKINVDCx12, and the matching on the global routes first takes out the earlier delay
+buffers and root sizes.
+
+Stages to hold repair
+---------------------
+
+Placement ran at 4 threads and every later stage at 8, each on its own wires at SS (hold at FF):
+
+==================================  =========================  =========================
+stage and figure                    run Q                      run S
+==================================  =========================  =========================
+detailed placement, setup           -81.1 ps, -32.0 ns         +2.6 ps, 0
+detailed placement, hold            +15.7 ps                   +17.5 ps
+detailed placement, design area     20,297 um2                 20,419 um2
+clock trees after repair, setup     -47.9 ps, -6.9 ns          -13.2 ps, -23.5 ps
+global routes before repair, setup  -180.9 ps, -66.3 ns        -86.3 ps, -36.4 ns
+global routes, clk_core insertion   295.8 to 322.5 ps          287.2 to 318.3 ps
+global routes, matching target      \-                         298.2 ps, 85 earlier delay
+                                                               buffers taken out
+repair on the global routes, setup  -95.7 ps, -5.5 ns          -39.2 ps, -94.4 ps
+repair, slew over the limit         78 pins                    14 pins
+global routing overflow             0                          0
+hold buffers, func at FF            1,078                      1,126
+hold buffers, shift at SS and FF    5 and 231                  0 and 137
+==================================  =========================  =========================
+
+The stage times at 8 threads were 15.8 minutes for detailed placement, 10.0 for the clock trees, 14.9 for
+global routing with the matching, 5.2 for repair and 4.0 for hold repair in func.
