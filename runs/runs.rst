@@ -255,7 +255,7 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 1,497 router markers after the ECO routing's second iteration; stopped on DRT-1231
      - 1,312 cells resized, 197 hold buffers
    * - run S, synthesis buffers removed (Run S)
-     - four placements with remove_buffers, three diverged (GPL-0307); detailed placement of the fourth
+     - three placements with remove_buffers, two diverged (GPL-0307); detailed placement of the third
      - -128.7 at detailed placement (run Q -81.1)
      - -134.3
      - \-
