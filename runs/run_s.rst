@@ -90,6 +90,9 @@ buffers and root sizes.
 Stages to hold repair
 ---------------------
 
+Run S was built from a second checkout with the flow of commit cacb30f, whose placement script differed
+only in the comment above the placer's command.
+
 Placement ran at 4 threads and every later stage at 8, each on its own wires at SS (hold at FF):
 
 ==================================  =========================  =========================
