@@ -115,3 +115,68 @@ hold buffers, shift at SS and FF    5 and 231                  0 and 137
 
 The stage times at 8 threads were 15.8 minutes for detailed placement, 10.0 for the clock trees, 14.9 for
 global routing with the matching, 5.2 for repair and 4.0 for hold repair in func.
+
+Detailed routing
+----------------
+
+At 8 threads with jemalloc, from the hold-repaired database:
+
+===========  ===========  ==========  ===========  ================
+iteration    run S        time        run Q        run S's mode
+===========  ===========  ==========  ===========  ================
+0            56,034       28:59       64,493       optimization
+1            10,124       25:47       13,784       optimization
+2             8,143       20:24       12,158       optimization
+3               546       12:09        1,611       optimization
+4               158        1:44          729       optimization
+5                51        1:05          351       optimization
+6                44        2:56          287       guides tiles
+7                18        2:12          258       guides tiles
+8                18        1:07          219       guides tiles
+9                 0        2:01          178       stubborn tiles
+===========  ===========  ==========  ===========  ================
+
+The router ended with no marker after ten iterations. The stage took 105.1 minutes with pin access and the
+checks (run Q 135.6 minutes and twenty iterations), with a peak of 42.1 GB.
+
+On the extracted wires
+----------------------
+
+The flow's extraction of the routed database and its corner reports (``make corners`` with
+``FINAL_FROM=detail_route``), before any ECO, against run Q's sign-off of its routed database (its clock
+figures from the same corner reports):
+
+===========================  ================================  ==========================================
+figure                       run Q, sign-off                   run S, the flow's extraction
+===========================  ================================  ==========================================
+setup at SS                  -169.9 ps, 3,107 endpoints,       -76.9 ps, 670 endpoints, TNS -9.0 ns
+                             TNS -115.3 ns
+setup at TT                  +35.0 ps                          +128.8 ps
+setup at FF                  +145.2 ps                         +215.5 ps
+hold, func, at SS, TT, FF    +23.3, +4.2, -10.5 ps             +28.1, +4.2, -11.3 ps
+clk_core insertion           329.1 to 371.9 ps at SS           307.0 to 359.3 ps at SS, 247.4 to 294.3 ps
+                                                               at TT, 217.8 to 263.1 ps at FF
+clk_div2, clk_div4 at SS     366.9 and 361.6 ps                343.6 and 338.6 ps
+clocks' spread at SS         49.9 ps over all three clocks     52.3 ps over all three clocks
+slew over 320 ps at SS       235 pins                          17 pins
+===========================  ================================  ==========================================
+
+The sign-off command has not run on run S, so its column is the flow's own figures. The failing endpoints at
+SS lie in frame control (270), the capture queues (224), the sorter (85), the ingress lanes (46), the egress
+(36) and the ring bridge (6), and one in the merge tree. The leaf loads, which headed run Q's list, are gone
+from it. The worst path leaves frame control's reset copy (``u_frame_control_reset.u_second``) and reaches
+``update_valid[4]`` through ABC's fanout buffers, two resizer wires of 84 and 89 ps and an AND3x1 that
+takes 164.9 ps on 6.8 fF at an input slew of 113 ps. Frame control's watermark and grid registers follow at
+-66 to -72 ps.
+
+Of the 17 slew misses, 9 are on nets whose driver stands at one end of a row of loads. One is ABC's BUFx4f
+after lane 7's ``head_bank[3]`` at x = 274 um, which drives 11 loads from x = 151 to 274 um at 488 ps.
+Electrical repair left these nets as they were.
+
+Not run or not checked
+----------------------
+
+- Sign-off has not run on run S. Its ECO stages (sizing, hold repair, ECO routing) were started on the
+  routed database when this record was written.
+- Hold at FF (-11.3 ps) and the slew misses are left to the ECO and to the repair before routing.
+- clk_core's insertion at SS is still 9.3 ps over 350 ps on the flow's extraction.

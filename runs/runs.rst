@@ -271,3 +271,12 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 0 at global routing
      - \-
      - 20,419 um2 at detailed placement
+   * - run S, detailed routing (Run S)
+     - detailed routing at 8 threads with no cap, the flow's extraction and corner reports; no ECO
+     - -76.9 at SS on the flow's extraction, 670 endpoints; +128.8 at TT
+     - -9.0
+     - -11.3 func at FF
+     - \-
+     - 56,034 router markers in the first iteration, none after the tenth (105 minutes); 17 pins over the
+       slew limit at SS
+     - \-
