@@ -173,10 +173,18 @@ Of the 17 slew misses, 9 are on nets whose driver stands at one end of a row of 
 after lane 7's ``head_bank[3]`` at x = 274 um, which drives 11 loads from x = 151 to 274 um at 488 ps.
 Electrical repair left these nets as they were.
 
+The ECO
+-------
+
+The ECO's sizing stage at 8 threads, on the flow's extraction at SS, resized 186 cells and swapped pins on
+28, and took setup from -76.9 ps on 670 endpoints to -25.8 ps on 2 (TNS -40.5 ps), the worst at the
+sorter's ``first_events[259]``. It leaves 237 nets to route again (run Q 2,690 before threshold swaps kept
+their wires).
+
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on run S. Its ECO stages (sizing, hold repair, ECO routing) were started on the
-  routed database when this record was written.
+- Sign-off has not run on run S. Its hold repair and ECO routing were still running when this record was
+  written.
 - Hold at FF (-11.3 ps) and the slew misses are left to the ECO and to the repair before routing.
 - clk_core's insertion at SS is still 9.3 ps over 350 ps on the flow's extraction.
