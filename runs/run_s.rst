@@ -179,12 +179,12 @@ The ECO
 The ECO's sizing stage at 8 threads, on the flow's extraction at SS, resized 186 cells and swapped pins on
 28, and took setup from -76.9 ps on 670 endpoints to -25.8 ps on 2 (TNS -40.5 ps), the worst at the
 sorter's ``first_events[259]``. It leaves 237 nets to route again (run Q 2,690 before threshold swaps kept
-their wires).
+their wires). Hold repair at FF then took func from -11.3 to +5.1 ps with 36 hold buffers (411 nets to route
+again) and shift from -13.9 to +5.0 ps with 25 (515 nets), against run Q's 9,360 nets in all.
 
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on run S. Its hold repair and ECO routing were still running when this record was
-  written.
+- Sign-off has not run on run S. Its ECO routing was still running when this record was written.
 - Hold at FF (-11.3 ps) and the slew misses are left to the ECO and to the repair before routing.
 - clk_core's insertion at SS is still 9.3 ps over 350 ps on the flow's extraction.
