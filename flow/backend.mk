@@ -14,7 +14,8 @@ export DETAIL_ROUTE_END_ITER
 $(eval $(call flow_stamp,detail_route,$(FLOW_BUILD)/route_hold.odb flow/detail_route.tcl flow/routing_layers.tcl \
   flow/route_checks.tcl $(FLOW_SETTINGS),$(DETAIL_ROUTE_END_ITER)))
 $(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef \
-  flow/eco_repair.tcl flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
+  flow/eco_repair.tcl flow/eco_incremental.tcl flow/clock_trees.tcl flow/routing_layers.tcl flow/route_checks.tcl \
+  $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,hold_repair,$(FLOW_BUILD)/eco_repair.odb $(FLOW_BUILD)/detail_route.spef \
   flow/hold_repair.tcl flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl \
   $(FLOW_SETTINGS)))
@@ -55,19 +56,17 @@ $(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
 	  || { rm -f $@; exit 1; }
 
 # ECO ROUTING
-# A try that stops on a pin without an access point (DRT-1231) adds the pin to a list, and the next try routes
-# that pin's net again as well. Four tries are allowed.
-ECO_ACCESS_PINS = $(FLOW_BUILD)/reports/eco_access_pins.txt
+# The first try routes only the nets that the repair sessions changed. If it stops on a pin without an access point
+# (DRT-1231), the second removes every signal wire and routes the block again (flow/eco.tcl, FULL REROUTE).
+# ECO_ROUTE = full starts with the second.
+ECO_ROUTE ?= incremental
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	@mkdir -p $(FLOW_BUILD)/reports
-	rm -f $(ECO_ACCESS_PINS)
-	for attempt in 1 2 3 4; do \
-	  $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl && break; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(FLOW_BUILD)/logs/eco.log \
-	    | sed 's/^DRT-1231\] Pin //; s/ does not have access point$$//'); \
-	  test -n "$$pins" && test $$attempt -lt 4 || exit 1; \
-	  echo "$$pins" >> $(ECO_ACCESS_PINS); \
-	done
+	case "$(ECO_ROUTE)" in incremental|full) ;; *) echo "ECO_ROUTE must be incremental or full"; exit 1;; esac
+	if test "$(ECO_ROUTE)" = full || ! $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl; then \
+	  test "$(ECO_ROUTE)" = full || grep -q 'DRT-1231' $(FLOW_BUILD)/logs/eco.log || exit 1; \
+	  ECO_REROUTE_ALL=1 $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_full.log flow/eco.tcl || exit 1; \
+	fi
 	FLOW_MODE=shift FLOW_DATABASE=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_shift.log flow/check_mode.tcl \
 	  || { rm -f $@; exit 1; }
 
