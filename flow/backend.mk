@@ -21,14 +21,16 @@ $(eval $(call flow_stamp,hold_repair,$(FLOW_BUILD)/eco_repair.odb $(FLOW_BUILD)/
   $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/routing_layers.tcl flow/route_checks.tcl \
   $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,eco_swap,$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef flow/eco_swap.tcl \
+  flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
 # The final views come from the ECO's database. FINAL_FROM = detail_route takes the routed database as the router
 # left it, for a pass that leaves the ECO out.
-FINAL_FROM ?= eco
+FINAL_FROM ?= eco_swap
 export FINAL_FROM
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/$(FINAL_FROM).odb flow/finish.tcl scripts/merge_gds.py \
   $(FLOW_SETTINGS),$(FINAL_FROM)))
 
-BACKEND_STAGES := cts global_route route_repair route_hold detail_route eco_repair hold_repair eco
+BACKEND_STAGES := cts global_route route_repair route_hold detail_route eco_repair hold_repair eco eco_swap
 
 # The hold stages are the sessions at the fast corner. The setting is private, since make would otherwise pass it
 # to every stage that it builds on the way there.
