@@ -23,9 +23,10 @@ $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/rou
   $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco_swap,$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef flow/eco_swap.tcl \
   flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
-# The final views come from the ECO's database. FINAL_FROM = detail_route takes the routed database as the router
-# left it, for a pass that leaves the ECO out.
-FINAL_FROM ?= eco_swap
+# The final views come from the ECO's database. FINAL_FROM = eco_swap takes it with threshold swaps on its own
+# extraction, and FINAL_FROM = detail_route the routed database as the router left it, for a pass that leaves
+# the ECO out.
+FINAL_FROM ?= eco
 export FINAL_FROM
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/$(FINAL_FROM).odb flow/finish.tcl scripts/merge_gds.py \
   $(FLOW_SETTINGS),$(FINAL_FROM)))
@@ -70,6 +71,15 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	  ECO_REROUTE_ALL=1 $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_full.log flow/eco.tcl || exit 1; \
 	fi
 	FLOW_MODE=shift FLOW_DATABASE=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_shift.log flow/check_mode.tcl \
+	  || { rm -f $@; exit 1; }
+
+# THRESHOLD SWAPS
+# One session chooses the swaps on the ECO's extraction, and a second applies them to the routed database.
+$(FLOW_BUILD)/eco_swap.odb: $(FLOW_BUILD)/eco_swap.inputs
+	rm -f $@
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_swap.log flow/eco_swap.tcl
+	ECO_SWAP_APPLY=1 $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_swap_apply.log flow/eco_swap.tcl
+	FLOW_MODE=shift FLOW_DATABASE=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_swap_shift.log flow/check_mode.tcl \
 	  || { rm -f $@; exit 1; }
 
 # ALLOCATOR

@@ -12,8 +12,10 @@ proc start_eco_repair {} {
 }
 
 # The nets on the pins of every cell that repair added, resized or moved lose their wires and are routed again
-# globally. A threshold swap in place keeps its wires, since the kit's R, L and SL cells differ only in their
-# threshold implant layers: on run Q, 793 of the 1,312 resized cells were such swaps. The router keeps the
+# globally. A threshold swap in place is left out of that list, since the kit's R, L and SL cells differ only in
+# their threshold implant layers (on run Q, 793 of the 1,312 resized cells were such swaps), but the end of the
+# incremental route still removes the wires of its nets, and the ECO's detailed route routes them from their new
+# global routes (on run S's threshold stage, 273 nets were left open so). The router keeps the
 # remaining overflow and reports it: on run Q, after 1,312 cells were resized, the incremental global route ended
 # with congestion (GRT-0116) and stopped the stage, where the detailed router would still have routed the nets.
 # The overflowed gcells are counted in the stage's log.

@@ -16,33 +16,67 @@ report_tns
 # When the ECO has to route the whole block again, every wire moves, and on run S setup at SS fell from the
 # sizing's -14.8 ps to -45.4 ps on the new routes. A threshold swap changes only the implant layers, so this
 # repair of the routed block needs no routing.
-set before [start_eco_repair]
-repair_setup -sequence vt_swap -skip_pin_swap -verbose
+# The resizer crashes in the global router's callback unless the router listens (start_eco_repair), and the
+# listening router removes the wires of every net on a swapped cell: on run S, 273 nets were left open and
+# sign-off's LVS failed. So this session only chooses the swaps and lists them, and a second session applies them
+# to the routed database, where a swap keeps every wire.
+set swaps_path $flow_build/reports/eco_swaps.txt
+if {![info exists ::env(ECO_SWAP_APPLY)]} {
+  set before [start_eco_repair]
+  repair_setup -sequence vt_swap -skip_pin_swap -verbose
 
-# The resizer's threshold move also sizes a cell up when it is already at the fastest threshold. Such a change
-# would need new wires, so it is taken back.
-set threshold_suffix {_ASAP7_75t_(R|L|SL)$}
+  # The resizer's threshold move also sizes a cell up when it is already at the fastest threshold. Such a change
+  # would need new wires, so it is left out.
+  set threshold_suffix {_ASAP7_75t_(R|L|SL)$}
+  set swaps {}
+  set left_out 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      utl::error FLW 118 "threshold swaps added $name"
+    }
+    lassign [dict get $before $name] location old_master
+    set master [[$inst getMaster] getName]
+    if {$location ne [$inst getLocation]} {
+      utl::error FLW 119 "threshold swaps moved $name"
+    }
+    if {[regsub $threshold_suffix $old_master ""] ne [regsub $threshold_suffix $master ""]} {
+      incr left_out
+    } elseif {$master ne $old_master} {
+      lappend swaps [list $name $master]
+    }
+  }
+  utl::info FLW 121 "[llength $swaps] threshold swaps; $left_out resized cells left out"
+  set swaps_file [open $swaps_path w]
+  foreach swap $swaps {
+    puts $swaps_file $swap
+  }
+  close $swaps_file
+  exit
+}
+
+# APPLY
 set db [ord::get_db]
-set taken_back 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    utl::error FLW 118 "threshold swaps added $name"
+set swaps_file [open $swaps_path]
+foreach line [split [string trim [read $swaps_file]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 122 "no instance $name for its threshold swap"
   }
-  lassign [dict get $before $name] location old_master
-  set master [[$inst getMaster] getName]
-  if {$location ne [$inst getLocation]} {
-    utl::error FLW 119 "threshold swaps moved $name"
-  }
-  if {[regsub $threshold_suffix $old_master ""] ne [regsub $threshold_suffix $master ""]} {
-    $inst swapMaster [$db findMaster $old_master]
-    incr taken_back
+  $inst swapMaster [$db findMaster $master]
+}
+close $swaps_file
+
+set unrouted 0
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
   }
 }
-utl::info FLW 121 "$taken_back resized cells taken back to their earlier size"
-set changed_nets [finish_eco_repair $before $flow_build/reports/eco_swap_congestion.rpt]
-if {[dict size $changed_nets]} {
-  utl::error FLW 117 "threshold swaps changed the wires of [dict size $changed_nets] nets"
+if {$unrouted} {
+  utl::error FLW 117 "$unrouted signal nets have no wires after the threshold swaps"
 }
 
 # CHECKS

@@ -182,9 +182,146 @@ sorter's ``first_events[259]``. It leaves 237 nets to route again (run Q 2,690 b
 their wires). Hold repair at FF then took func from -11.3 to +5.1 ps with 36 hold buffers (411 nets to route
 again) and shift from -13.9 to +5.0 ps with 25 (515 nets), against run Q's 9,360 nets in all.
 
+ECO routing
+-----------
+
+The first three tries to route the ECO's nets (515, with 3 more added by the tries) stopped in the
+router's first or third iteration on a pin of a net that no repair had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sorter.first_events\[236\]$_SDFF_PP0_/SE does not have access point
+   [ERROR DRT-1231] Pin u_sorter.input_events\[154\]$_SDFF_PP0_/SI does not have access point
+   [ERROR DRT-1231] Pin u_frame_control.scan_terms_previous\[5\]$_SDFFE_PP0P_/SI does not have access point
+
+Each try added the pin's net to the list to route again, and the next stopped on another scan input or scan
+enable. None of the three flops had moved, and the nearest changed cell stood 25 um from the first. The
+router's own pin access on the ECO's database found a preferred access point on every standard cell pin, with
+the same points as on the routed database. The router raises this error when a worker rips up a net near a
+marker, finds the pin from the end of a wire, and sees none of its access points inside the worker's window.
+The first iteration left 1,149 to 2,146 markers, so many untouched nets were ripped up, and the small scan
+pins of SDFHx1 stopped it each time. A fourth try ended with the session.
+
+The ECO's routing now makes one incremental try, and on DRT-1231 removes every signal wire and routes the
+whole block again from its global routes, without an iteration cap. The ECO's sizing stage also changed
+(below), so run S's ECO ran again from the routed database, with ``ECO_ROUTE=full`` to skip the incremental
+try that had failed three times.
+
+Clock trees and slew in the ECO
+-------------------------------
+
+On the extracted wires, the tree north_4 read 344.5 to 359.3 ps at SS. It is padded with one delay buffer
+(a BUFx2 in LVT, 38.2 ps with its wire), while the latest tree without one read 333.8 ps. The matching on the
+global routes had judged it 30 ps short. The ECO now gives a clk_core tree whose latest pin reads over 345 ps
+a faster delay buffer, the slowest that brings it to 340 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0114] tree clock_registers_north_4: latest pin 359.3 ps, delay buffer clock_route_delay_62
+                   from BUFx2_ASAP7_75t_L to BUFx4f_ASAP7_75t_SL, now 347.5 ps
+   [INFO FLW-0114] tree clock_registers_south_4: latest pin 345.5 ps, delay buffer clock_route_delay_29
+                   from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, now 339.9 ps
+
+Taking north_4's delay buffer out would have gained about 35 ps. It was not done, because 70 of the tree's
+endpoints have less than 40 ps of setup slack, the worst -21.0 ps.
+
+The drivers of the slew misses then take the smallest larger size that brings their loads to 300 ps. Three of
+four were sized up (two BUFx3 to BUFx16f and BUFx5, a BUFx2 to BUFx5). The fourth is ABC's buffer after lane
+7's ``head_bank[3]``, whose 123 um wire sets the slew: no size brings it under 320 ps, so it stays as it was
+(FLW-0116, 492.0 ps).
+
+With these changes, the sizing reached -14.8 ps on two endpoints (TNS -28.8 ps), the worst at the sorter's
+``first_events[194]``, against -25.8 ps before. Hold repair at FF added 29 buffers in func and 25 in shift.
+
+The whole block routed again
+----------------------------
+
+The ECO's routing of the whole block again from its global routes, at 8 threads with jemalloc:
+
+===========  ==============  ====================
+iteration    run S's ECO     run S, first routing
+===========  ==============  ====================
+0            56,225          56,034
+1            10,286          10,124
+2             8,320           8,143
+3               720             546
+4               140             158
+5                51              51
+6                 8              44
+7                 1              18
+8                 1              18
+9                 0               0
+===========  ==============  ====================
+
+It ended with no marker after ten iterations, in 121.6 minutes with pin access and the checks, at a peak of
+41.0 GB.
+
+Sign-off of the ECO's database
+------------------------------
+
+``make signoff`` on the ECO's database (the flow of commit d29df9f, ``FINAL_FROM=eco``) ended in SIGNOFF FAIL.
+Routing, DRC, LVS, IR drop (1.81%), the grid, power and the rest passed. What failed:
+
+- crossings: the scan stitch by position ends the ring clock's chain on ``u_ring_node.ring_out_data[2]``,
+  and the entry named run Q's ``ring_out_data[5]``. The entry now covers any ring register, and crossings
+  passes on this netlist (``signoff run --only crossings``).
+- setup at SS in func: -45.4 ps on 227 of 43,542 endpoints, 2.214 ns in all. The sizing had reached -14.8 ps
+  on the first routing's wires. Setup passes at TT (+150.9 ps) and FF.
+- slew: 9 pins over 320 ps at every corner and mode, all on the net after lane 7's ``head_bank[3]`` (505.4 ps
+  at SS).
+- capacitance: ``_142127_/Y`` at 23.18 fF against 23.04 fF at SS (23.38 fF at FF).
+
+Hold passed at every corner (+21.9 ps at SS, +14.4 ps at TT, +4.3 ps at FF). The flow's corner reports gave
+clk_core 305.1 to 344.3 ps at SS and 216.2 to 254.6 ps at FF, with a spread of 39.2 ps over all three clocks
+at SS.
+
+The flow's extraction had given the same setup figure, so the difference from the sizing's -14.8 ps comes
+from the new routes, not from the extraction. The worst path is the sorter's compare from
+``input_events[160]`` to ``first_events[194]``, a chain of 27 cells (OA211, MAJ, AO221 and the like), all of
+them SLVT already, at 26 to 40 ps each and with 1 to 2 fF on each net.
+
+Threshold swaps on the final routes
+-----------------------------------
+
+Since a full reroute moves every wire, a further stage (``eco_swap``) repairs setup on the ECO's own
+extraction with threshold swaps only, which change no wire. The resizer's threshold move also sized three
+cells up that were already SLVT. Those are left out, since they would need new wires:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+   [INFO RSZ-0094] Found 227 endpoints with setup violations.
+       final |       0 |     101 |        0 |      0 |     0 |    +0.0% |  -45.367 |     -468.4 |     -111.5 |      4 | ...
+   [INFO FLW-0121] 97 threshold swaps; 3 resized cells left out
+
+Setup at SS is then -45.4 ps on 4 endpoints (TNS -132.6 ps, against 2.214 ns before) in the stage's own
+timing on the ECO's extraction, and hold at SS +21.9 ps. The worst path is unchanged.
+
+The first database of this stage failed sign-off's LVS with 273 open nets:
+
+.. code-block:: text
+
+   fail opens: 273 of 143362 nets open: _000475_ (_205702_/A on M1 at 133.245 97.010 um does not reach
+   _132415_/A), ...
+
+The resizer crashes in the global router's callback (signal 11) unless the incremental global route listens,
+and while it listens, every net on a swapped cell loses its wires. On the ECO's own repair stages this did no
+harm, since their detailed route routes such nets from their new global routes, but here nothing routes them
+again. The stage now chooses the swaps in one session and lists them, and a second session applies them to
+the ECO's database with the router idle. It fails if any signal net is left without wires. In that form it
+applied 97 swaps and left every wire in place. Sign-off has not run on its result, so the final database
+stays the ECO's (``FINAL_FROM=eco``).
+
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on run S. Its ECO routing was still running when this record was written.
-- Hold at FF (-11.3 ps) and the slew misses are left to the ECO and to the repair before routing.
-- clk_core's insertion at SS is still 9.3 ps over 350 ps on the flow's extraction.
+- Sign-off has not run on the threshold-swapped database.
+- The project's own checks after sign-off (corner reports, clock checks, scan flush, gate copies, four-state
+  simulation) did not run in the sign-off session on the ECO's database; the corner reports ran and are
+  quoted above, and the clock checks ran afterwards (below, if listed).
+- The ECO's figures before routing come from the flow's extraction of the first routing, and those after it
+  from sign-off and the flow's extraction of the new routes.
+- The ECO's repair sessions ran with the earlier comment in ``flow/eco_incremental.tcl``, which now says
+  that the incremental route removes the wires of swapped cells' nets. The change is to the comment only, but
+  it reruns the ECO stages from the routed database under make.
+- The sorter's compare chain and the lane 7 net are open (signoff/pending).

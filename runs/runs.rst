@@ -280,3 +280,22 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 56,034 router markers in the first iteration, none after the tenth (105 minutes); 17 pins over the
        slew limit at SS
      - \-
+   * - run S, ECO (Run S)
+     - clock delay buffers, sizing, slew drivers and hold repair on the routed database; three incremental
+       ECO routings stopped on DRT-1231, then the whole block routed again
+     - -14.8 after the sizing, on the first routing's wires; -45.4 in sign-off on the new routes, 227 endpoints
+     - -0.03 after the sizing; -2.21 in sign-off
+     - +4.3 func at FF in sign-off
+     - \-
+     - 56,225 router markers in the first iteration, none after the tenth (121.6 minutes, 41.0 GB); 9 pins over
+       the slew limit and 1 over the capacitance limit in sign-off
+     - 19,539 um2 of cells
+   * - run S, threshold swaps (Run S)
+     - threshold swaps on the ECO's routes; the first database lost 273 nets' wires (sign-off LVS), the
+       second applies the swaps with the router idle
+     - -45.4 in the stage's timing, 4 endpoints; not signed off
+     - -0.13
+     - +21.9 func at SS
+     - \-
+     - 273 open nets in the first database's LVS; none in the second
+     - 97 cells swapped

@@ -40,16 +40,15 @@
      - Placed timing closed, run J
    * - setup and hold at SS and FF, both modes, routed
      - no negative slack
-     - func: setup -169.9 ps at SS (3,107 endpoints, TNS -115.3 ns), +35.0 ps at TT, +145.2 ps at FF; hold
-       +23.3 ps at SS, +4.2 ps at TT, -10.5 ps at FF (22 endpoints). shift: hold -10.2 ps at TT and
-       -23.2 ps at FF (133 endpoints), on the in_data ports; no ECO
-     - Run Q routed, signoff run, commit fa2f466
+     - func: setup -45.4 ps at SS (227 of 43,542 endpoints, TNS -2.214 ns), +150.9 ps at TT, +213.8 ps at
+       FF; hold +21.9 ps at SS, +14.4 ps at TT, +4.3 ps at FF. shift: setup met, hold as in func; with the
+       ECO
+     - Run S, signoff run on the ECO's database, commit d29df9f
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
-     - clk_core 371.9 ps at SS, 317.0 ps at TT, 293.0 ps at FF; clk_div2 366.9 ps and clk_div4 361.6 ps
-       at SS; clock arrival differences between clk_core and the divided clocks within 38.6 ps at SS, TT
-       and FF, on the extracted wires
-     - Run Q routed, make corners, checks and clock-differences, commit fa2f466
+     - clk_core 305.1 to 344.3 ps at SS and 216.2 to 254.6 ps at FF; clk_div2 343.3 ps and clk_div4
+       338.3 ps at SS; spread over the three clocks 39.2 ps at SS and 44.4 ps at FF, on the extracted wires
+     - Run S, make corners on the ECO's database, commit d29df9f
    * - utilization, routed
      - at most 70% (the project's own bound)
      - 55.2% (19,451 um2 of cells and 1,358 um2 of register files in 37,707 um2)
@@ -60,9 +59,8 @@
      - First full pass, run J, make checks
    * - static IR drop
      - at most 3% per rail
-     - 1.50% on VDD, at bank 3's register file, and 2.02% on VSS (estimate: typical-only register file
-       power)
-     - Run Q routed, signoff run, commit fa2f466
+     - 1.81% (estimate: typical-only register file power)
+     - Run S, signoff run on the ECO's database, commit d29df9f
    * - early sign-off (constraints, exceptions, taps)
      - PARTIAL with no failure
      - 5 of 5 checks passed on the legalized global placement
