@@ -250,7 +250,8 @@ any port wire under about 0.5 fF and lies well below the 8 ps hold uncertainty. 
 adds 50 ps to the setup of in_data[0] in a copy of the slow model and passes only if the check fails on
 exactly that figure, at both input edges.
 
-On run J (the routed database without the ECO) the check passed at every corner.
+On run S's ECO database the check passed at every corner, with a worst difference of -0.346 ps at SS
+(out_data[208], clock to output). The table below is from run J, the routed database without the ECO.
 
 ======  ========  =================================  ==================================
 corner  figures   setup and hold, model less block   clock to output, model less block
@@ -268,15 +269,13 @@ database is unchanged.
 Open items
 ----------
 
-The block is not signed off, and no view has yet been read by a top. Run Q, the newest routed database,
-passes routing, DRC, LVS and static IR drop (the last an estimate on the register files' power), and its
-misses stand in the sign-off's pending list with their figures (runs, Run Q routed):
+The block is not signed off, and no view has yet been read by a top. Run S with the ECO, the newest routed
+database, passes routing, DRC, LVS, static IR drop (an estimate on the register files' power), hold at every
+corner and clk_core's insertion limit. Its misses stand in the sign-off's pending list with their figures
+(runs, Run S):
 
-- setup at SS and hold at FF in functional mode, and hold in shift mode at TT and FF on the in_data ports,
-- slew at SS, TT and FF, most of it at scan enable buffers,
-- clk_core's insertion delay at SS, 371.9 ps against 350 ps.
+- setup at SS in functional mode, 45.4 ps on the sorter's compare,
+- slew on one net after lane 7's head_bank[3], and one pin 0.14 fF over its capacitance limit.
 
-The ECO stages have run on that routed database since (runs, ECO on the first pass), but no sign-off run has
-judged their result, and the views above come from the routed database without the ECO. No script of the
-project checks the abstract in a top floorplan, the timing models in a top timing run, or the multicycles
-that such a run needs.
+The views are built from that database by ``make views``. No script of the project checks the abstract in a
+top floorplan, the timing models in a top timing run, or the multicycles that such a run needs.

@@ -318,10 +318,15 @@ Not run or not checked
 - Sign-off has not run on the threshold-swapped database.
 - The project's own checks after sign-off (corner reports, clock checks, scan flush, gate copies, four-state
   simulation) did not run in the sign-off session on the ECO's database; the corner reports ran and are
-  quoted above, and the clock checks ran afterwards (below, if listed).
+  quoted above, and the clock checks and views ran afterwards (below). The scan flush, the gate copies and
+  the four-state simulations did not run on it.
 - The ECO's figures before routing come from the flow's extraction of the first routing, and those after it
   from sign-off and the flow's extraction of the new routes.
 - The ECO's repair sessions ran with the earlier comment in ``flow/eco_incremental.tcl``, which now says
   that the incremental route removes the wires of swapped cells' nets. The change is to the comment only, but
   it reruns the ECO stages from the routed database under make.
 - The sorter's compare chain and the lane 7 net are open (signoff/pending).
+
+On the ECO's final database, ``make checks`` gave clk_core 343.5 ps of insertion at SS (limit 350) and
+38.4 ps of skew, and ``make views check-views`` built the views and matched the Liberty models with the
+block's port timing within 0.35 ps at SS, TT and FF (tolerance 2 ps).
