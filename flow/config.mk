@@ -10,6 +10,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.889
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export CORNER = WC

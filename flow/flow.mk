@@ -26,7 +26,7 @@ $(FLOW_BUILD)/$(1).inputs: $(2) flow-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.tcl,$(SYNTH_DONT_USE)))
+$(eval $(call flow_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl flow/synth.tcl,$(SYNTH_DONT_USE)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,scan_swap,$(FLOW_BUILD)/floorplan.odb flow/scan_swap.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,place,$(FLOW_BUILD)/scan_swap.odb flow/place.tcl $(FLOW_SETTINGS)))
