@@ -20,6 +20,10 @@ proc violations {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set electrical [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]
+  lassign [worst_capacitance_pin] capacitance_pin capacitance_slack
+  if {$capacitance_pin ne "" && $capacitance_slack < 0.0} {
+    incr electrical
+  }
   utl::info FLW 100 [format "worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew, capacitance or fanout \
     violations" $setup $hold $electrical]
   expr {$setup < 0 || $hold < 0 || $electrical > 0}
@@ -80,15 +84,9 @@ proc worst_load_slew {driver} {
   return $worst
 }
 
-proc upsize_for_slew {driver} {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set current [[$inst getMaster] getName]
-  set strength [drive_strength $current]
-  if {$strength eq ""} {
-    utl::warn FLW 109 "driver [$inst getName] is a $current, which has no sizes to choose from"
-    return
-  }
-  lassign $strength base threshold size
+# Larger sizes of a cell's own kind and threshold, smallest first
+proc larger_sizes {inst} {
+  lassign [drive_strength [[$inst getMaster] getName]] base threshold size
   set pins [lsort [lmap mterm [[$inst getMaster] getMTerms] { $mterm getName }]]
   set sizes {}
   foreach library [[ord::get_db] getLibs] {
@@ -99,17 +97,34 @@ proc upsize_for_slew {driver} {
       lappend sizes [list $other_size $master]
     }
   }
+  lmap entry [lsort -real -index 0 $sizes] { lindex $entry 1 }
+}
+
+proc sizable_driver {driver} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set current [[$inst getMaster] getName]
+  if {[drive_strength $current] eq ""} {
+    utl::warn FLW 109 "driver [$inst getName] is a $current, which has no sizes to choose from"
+    return ""
+  }
+  return $inst
+}
+
+proc upsize_for_slew {driver} {
+  set inst [sizable_driver $driver]
+  if {$inst eq ""} return
+  set current [[$inst getMaster] getName]
   set slew [worst_load_slew $driver]
   set chosen ""
-  foreach entry [lsort -real -index 0 $sizes] {
-    $inst swapMaster [lindex $entry 1]
+  foreach master [larger_sizes $inst] {
+    $inst swapMaster $master
     set size_slew [worst_load_slew $driver]
     if {$size_slew <= 320.0 && $chosen eq ""} {
-      set chosen [lindex $entry 1]
+      set chosen $master
       set slew $size_slew
     }
     if {$size_slew <= 300.0} {
-      set chosen [lindex $entry 1]
+      set chosen $master
       set slew $size_slew
       break
     }
@@ -122,6 +137,38 @@ proc upsize_for_slew {driver} {
   }
   $inst swapMaster $chosen
   utl::info FLW 115 [format "%s: %s to %s, worst load slew %.1f ps" [$inst getName] $current [$chosen getName] $slew]
+}
+
+# CAPACITANCE DRIVERS
+# Extraction reads more wire than the global routes on long nets, and on run S one driver ended 0.14 fF over its
+# limit after a repair with a 10% margin. Such a driver takes the smallest larger size of its own cell and
+# threshold that passes the check. The check's list of violators left that pin out, so the worst pin is read.
+proc worst_capacitance_pin {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -verbose
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^Pin (\S+)} $text -> name] || ![regexp -line {^Slack\s+(-?[0-9.]+)} $text -> slack]} {
+    return ""
+  }
+  list $name $slack
+}
+
+proc upsize_for_capacitance {driver} {
+  set inst [sizable_driver $driver]
+  if {$inst eq ""} { return 0 }
+  set current [[$inst getMaster] getName]
+  set name [get_full_name $driver]
+  foreach master [larger_sizes $inst] {
+    $inst swapMaster $master
+    lassign [worst_capacitance_pin] worst slack
+    if {$worst ne $name || $slack >= 0.0} {
+      utl::info FLW 178 "[$inst getName]: $current to [$master getName] for its capacitance limit"
+      return 1
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $current]
+  utl::warn FLW 179 "[$inst getName]: no size of $current passes its capacitance limit"
+  return 0
 }
 
 # The routing session that follows takes the list of nets to route again, which is empty when nothing needs repair.
@@ -156,7 +203,8 @@ foreach root $late_trees {
 }
 
 # REPAIR
-# Sizing, threshold swaps and pin swaps on the extracted wires, hold buffers at SS, and the slew drivers sized up.
+# Sizing, threshold swaps and pin swaps on the extracted wires, hold buffers at SS, and the slew and capacitance
+# drivers sized up.
 # A net that repair creates has no parasitics in this session, so setup repair adds no buffer here and electrical
 # repair buffers nothing. The first ECO repaired slew here and put the smallest buffers (HB1xp67) on wires of
 # 40 fF, with slews up to 1,030 ps once routed. Buffering also reads the global routes, which the detailed router
@@ -165,6 +213,10 @@ repair_setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -verbose
 dict for {name driver} [slew_drivers] {
   upsize_for_slew $driver
+}
+for {set count 0} {$count < 20} {incr count} {
+  lassign [worst_capacitance_pin] name slack
+  if {$name eq "" || $slack >= 0.0 || ![upsize_for_capacitance [get_pins $name]]} break
 }
 detailed_placement
 set changed_nets [finish_eco_repair $before $flow_build/reports/eco_congestion.rpt]

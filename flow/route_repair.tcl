@@ -42,7 +42,20 @@ detailed_placement
 file delete -force $flow_build/reports/global_route_repair_timing.rpt
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $flow_build/reports/global_route_repair_timing.rpt
-utl::info FLW 94 "[congested_gcells $flow_build/reports/global_route_repair_timing.rpt] gcells overflowed after repair"
+
+# Setup repair and its incremental routes undo part of the electrical repair. On run S, ABC's buffer beside lane
+# 7's head_bank[3] still drove nine loads 120 um away, at 459 ps on these global routes and 505 ps once routed. A
+# second electrical pass on the final global routes buffers such nets.
+estimate_parasitics -global_routing
+unset_case_analysis $test_ports
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+set_case_analysis 0 $test_ports
+global_route -start_incremental
+detailed_placement
+file delete -force $flow_build/reports/global_route_repair_final.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_build/reports/global_route_repair_final.rpt
+utl::info FLW 94 "[congested_gcells $flow_build/reports/global_route_repair_final.rpt] gcells overflowed after repair"
 
 # ANTENNAS
 # The ASAP7 technology LEF carries no antenna rules, so the check is expected to be clean. A violation found here
