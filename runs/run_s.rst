@@ -309,13 +309,36 @@ and while it listens, every net on a swapped cell loses its wires. On the ECO's 
 harm, since their detailed route routes such nets from their new global routes, but here nothing routes them
 again. The stage now chooses the swaps in one session and lists them, and a second session applies them to
 the ECO's database with the router idle. It fails if any signal net is left without wires. In that form it
-applied 97 swaps and left every wire in place. Sign-off has not run on its result, so the final database
-stays the ECO's (``FINAL_FROM=eco``).
+applied 97 swaps and left every wire in place.
+
+Sign-off on the threshold swaps
+-------------------------------
+
+Sign-off ran on that database (``make signoff FINAL_FROM=eco_swap``) and was cut off before it finished, when
+the machine was replaced, so its report and logs are lost. The figures below are the items it had printed by
+then:
+
+=============================  ==========================================================================
+item                           result
+=============================  ==========================================================================
+passed                         size, design, structure, bench, placement, coverage, equiv, grid, crossings,
+                               lvs (7 of 7 items, no open net), gatesim, drc, mutants, parasitics, macros,
+                               corners
+slack                          open: func setup at SS -45.4 ps on 5 of 43,542 endpoints (TNS -0.1325 ns),
+                               the same worst path to ``first_events[194]``
+electrical                     open: the same 9 pins over the slew limit (505.4 ps) and ``_142127_/Y`` at
+                               23.18 fF at every corner
+not reached                    ir, power, routing, clocks, sdc, constrained, exceptions, goals, rtl, and
+                               the project's own checks after sign-off
+=============================  ==========================================================================
+
+The swaps take setup from 227 failing endpoints to 5 without a wire lost, and change neither electrical
+miss. The final database stays the ECO's (``FINAL_FROM=eco``) until a sign-off of the swaps finishes.
 
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on the threshold-swapped database.
+- Sign-off on the threshold-swapped database did not finish (above).
 - The project's own checks after sign-off (corner reports, clock checks, scan flush, gate copies, four-state
   simulation) did not run in the sign-off session on the ECO's database; the corner reports ran and are
   quoted above, and the clock checks and views ran afterwards (below). The scan flush, the gate copies and

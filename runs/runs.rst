@@ -299,3 +299,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - \-
      - 273 open nets in the first database's LVS; none in the second
      - 97 cells swapped
+   * - run T, carried compare mapped on its own (Run T)
+     - synthesis and detailed placement; the first try was lost at clock tree synthesis and started again
+     - +412.2 on the carried path at synthesis (run S -372.7); +2.6 at detailed placement
+     - \-
+     - +17.1 at detailed placement
+     - \-
+     - \-
+     - 18,281 um2 synthesized, 20,518 um2 at detailed placement

@@ -1,0 +1,63 @@
+Run T: carried compare mapped on its own
+=========================================
+
+Run S's sign-off with the ECO failed setup at SS by 45.4 ps, and its threshold-swap stage left only the
+sorter's carried flags failing, with every cell on their paths SLVT already (Run S). Run S also left one net
+over the slew limit and one driver over its capacitance limit. Run T is run S's flow with three changes, one
+for each of these misses.
+
+Cause
+-----
+
+The two worst paths of run S's sign-off end at ``u_sorter.first_events[194]`` and ``first_events[259]``. Bit
+64 of each 65-bit entry is the carried flag of lanes 2 and 3, the sign of the 32-bit difference between the
+event's key and the frame's start key (``input_events`` less ``input_start``). The RTL registers both
+operands in the sorter's input registers, so the path holds no wire across the die. In the flat netlist ABC
+had mapped the difference as a ripple of 27 majority and AO cells. ABC maps the whole design as one network
+and recovers area on every cone shallower than its deepest one, as it had done to the merge nodes' key
+compares before they were mapped on their own (Merge nodes mapped alone).
+
+Fix
+---
+
+The canonical design now moves the eight subtractions and their sign tests (16 cells, counted by the script)
+into a module of its own, ``carried_compare``, which synthesis keeps through mapping and flattens after it,
+as it does for the merge nodes and the leaf buffers. No register changes its name. The RTL is unchanged.
+
+The synthesized netlists, timed at SS with ideal clocks and no wires, read:
+
+=====================================  ====================  ====================
+figure                                 run S                 run T
+=====================================  ====================  ====================
+``first_events[194]``, setup slack     -372.7 ps             +412.2 ps
+worst setup slack                      -381.1 ps             -213.3 ps
+cells                                  134,641               135,701
+cell area                              18,169 um2            18,281 um2
+flops                                  21,552                21,552
+=====================================  ====================  ====================
+
+After detailed placement run T reads +2.6 ps of setup and +17.1 ps of hold on the flow's estimate (run S
++2.6 ps and +17.5 ps), with 20,518 um2 of cells (run S 20,419 um2).
+
+Slew and capacitance
+--------------------
+
+The net after lane 7's ``head_bank[3]`` kept ABC's buffer beside the flop at x = 274 um through every stage,
+with nine of its ten loads at x = 151 to 158 um. On run S's repaired global routes it already read 459 ps at
+those loads, so repair on the global routes had not left it clean. The electrical repair runs ahead of setup
+repair in that stage, and setup repair and its incremental routes came after it. The same repair, run again
+on run S's repaired database, buffered that net and 7 others (14 buffers) and left no pin over the limit. The
+stage now ends with that second electrical pass and its incremental route.
+
+The driver ``_142127_`` (NAND2x1p5) read 23.18 fF against its 23.04 fF limit on run S's extraction, and the
+ECO had not seen it. Its check of violators (``report_check_types -violators``) omits that pin, while the
+verbose report of the worst pin shows it. The ECO now reads the worst pin after each change and takes the
+smallest larger size that passes. On run S's ECO database that made ``_142127_`` a NAND2x2, and the worst
+pin then had 4.05 fF to spare.
+
+Progress
+--------
+
+The first try of run T reached clock tree synthesis and was lost when the machine was replaced. It ran with
+the flow of commit 5c02b22, and the figures above come from it. The run was started again from synthesis with
+the same flow and 8 threads.
