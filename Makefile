@@ -49,7 +49,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k corners || status=1; \
-	$(MAKE) -k checks CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/$(FINAL_FROM).spef || status=1; \
+	$(MAKE) -k checks CHECK_DATABASE=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) check-scan SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) check-gate-copies CHECK_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) check-fourstate || status=1; \

@@ -23,11 +23,12 @@ $(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/rou
   $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco_swap,$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef flow/eco_swap.tcl \
   flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
-# The final views come from the ECO's database. FINAL_FROM = eco_swap takes it with threshold swaps on its own
-# extraction, and FINAL_FROM = detail_route the routed database as the router left it, for a pass that leaves
-# the ECO out.
-FINAL_FROM ?= eco
+# The final views come from the ECO's database with threshold swaps on its own extraction. FINAL_FROM = eco
+# takes it without the swaps, and FINAL_FROM = detail_route the routed database as the router left it, for a
+# pass that leaves the ECO out. The swaps move no wire, so their database keeps the ECO's extraction.
+FINAL_FROM ?= eco_swap
 export FINAL_FROM
+FINAL_SPEF := $(FLOW_BUILD)/$(if $(filter eco_swap,$(FINAL_FROM)),eco,$(FINAL_FROM)).spef
 $(eval $(call flow_stamp,finish,$(FLOW_BUILD)/$(FINAL_FROM).odb flow/finish.tcl scripts/merge_gds.py \
   $(FLOW_SETTINGS),$(FINAL_FROM)))
 
@@ -107,10 +108,10 @@ CORNER_REPORTS := $(foreach corner,SS FF,$(FLOW_BUILD)/reports/corner_$(corner).
 .PHONY: corners
 corners: $(CORNER_REPORTS)
 
-$(FLOW_BUILD)/reports/corner_%.log: $(FLOW_BUILD)/$(FINAL_FROM).odb $(FLOW_BUILD)/$(FINAL_FROM).spef \
+$(FLOW_BUILD)/reports/corner_%.log: $(FLOW_BUILD)/$(FINAL_FROM).odb $(FINAL_SPEF) \
   flow/corner_report.tcl
 	@mkdir -p $(@D)
-	FLOW_CORNER=$* FLOW_DATABASE=$< FLOW_SPEF=$(FLOW_BUILD)/$(FINAL_FROM).spef $(OPENROAD_STAGE) -log $@.new \
+	FLOW_CORNER=$* FLOW_DATABASE=$< FLOW_SPEF=$(FINAL_SPEF) $(OPENROAD_STAGE) -log $@.new \
 	  flow/corner_report.tcl
 	mv $@.new $@
 

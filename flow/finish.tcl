@@ -1,5 +1,5 @@
 source flow/common.tcl
-set final_from eco
+set final_from eco_swap
 if {[info exists ::env(FINAL_FROM)]} {
   set final_from $::env(FINAL_FROM)
 }

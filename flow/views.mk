@@ -10,7 +10,7 @@ VIEWS_SESSION = openroad -exit -no_init -threads $(VIEWS_THREADS)
 export VIEWS_THREADS
 
 VIEWS_DATABASE = $(FLOW_BUILD)/final.odb
-VIEWS_SPEF = $(FLOW_BUILD)/$(FINAL_FROM).spef
+VIEWS_SPEF = $(FINAL_SPEF)
 VIEWS_SOURCES = $(VIEWS_DATABASE) $(VIEWS_SPEF) $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 VIEWS_SETTINGS = flow/libraries.tcl flow/config.mk
 

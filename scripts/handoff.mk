@@ -34,7 +34,7 @@ check-exceptions-case:
 # One corner a session, since with several corners loaded a divided clock would mix them. checks.mk leaves
 # CHECK_SPEF empty for placed databases, so the final extraction is the default here.
 CHECK_DATABASE ?= $(FLOW_BUILD)/final.odb
-DIFFERENCE_SPEF = $(or $(CHECK_SPEF),$(FLOW_BUILD)/$(FINAL_FROM).spef)
+DIFFERENCE_SPEF = $(or $(CHECK_SPEF),$(FINAL_SPEF))
 DIFFERENCE_CORNERS = SS TT FF
 DIFFERENCE_BUILD = $(HANDOFF_BUILD)/clock_differences
 CLOCK_DIFFERENCES ?= runs/clock_differences.rst
