@@ -55,9 +55,38 @@ verbose report of the worst pin shows it. The ECO now reads the worst pin after 
 smallest larger size that passes. On run S's ECO database that made ``_142127_`` a NAND2x2, and the worst
 pin then had 4.05 fF to spare.
 
+Placement to detailed routing
+-----------------------------
+
+Run T was started again from synthesis with the flow of commit 5c02b22 and 8 threads, and its detailed
+placement gave the first try's figures to the picosecond. Setup at SS on the flow's estimate after each stage:
+
+================================================  =====================  =====================
+figure                                            run S                  run T
+================================================  =====================  =====================
+detailed placement, setup / hold                  +2.6 / +17.5 ps        +2.6 / +17.1 ps
+global routes before repair, WNS / TNS            -86.3 ps / -36.4 ns    -110.4 ps / -36.8 ns
+global routes after repair, WNS / TNS             -39.2 ps / -0.1 ns     -1.3 ps / -0.001 ns
+global-route overflow                             0                      0
+hold after repair, func at FF                     +9.2 ps                +6.3 ps
+================================================  =====================  =====================
+
+Repair on the global routes found 373 slew and 2 capacitance violations and buffered 241 nets. The
+second electrical pass after setup repair found nothing left to repair in run T. Hold repair added 1,179
+buffers in func at FF, 1 in shift at SS and 91 in shift at FF, and left no gcell overflowed.
+
+On the placement's wires the trees matched to 304.5 to 347.5 ps on clk_core, and on the global routes to
+279.0 to 318.4 ps (clk_div2 268.2 to 319.5 ps, spread over the three clocks 51.2 ps).
+
+The stages took longer than run S's: clock trees 1,090 s (599 s), global routing 1,043 s (892 s) and repair
+577 s (314 s), at 8 threads.
+
 Progress
 --------
 
 The first try of run T reached clock tree synthesis and was lost when the machine was replaced. It ran with
-the flow of commit 5c02b22, and the figures above come from it. The run was started again from synthesis with
-the same flow and 8 threads.
+the flow of commit 5c02b22. The second try was stopped once after its clock trees and went on from their
+database with the threshold swaps as the final stage (commit 36c2d25), which changes no earlier stage.
+
+Sign-off's gatesim item, run on its own on run T's synthesized netlist, passed 12 of its 13 items; the last
+reads the final database, which did not exist yet.

@@ -300,10 +300,12 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 273 open nets in the first database's LVS; none in the second
      - 97 cells swapped
    * - run T, carried compare mapped on its own (Run T)
-     - synthesis and detailed placement; the first try was lost at clock tree synthesis and started again
-     - +412.2 on the carried path at synthesis (run S -372.7); +2.6 at detailed placement
-     - \-
-     - +17.1 at detailed placement
-     - \-
+     - hold repair on the global routes, then detailed routing; the first try was lost at clock tree
+       synthesis and started again
+     - +412.2 on the carried path at synthesis (run S -372.7); +2.6 at detailed placement, -110.4 on the
+       global routes before repair, -1.3 after it
+     - -36.8, -0.001
+     - +6.3 after hold repair
+     - 0 at global routing
      - \-
      - 18,281 um2 synthesized, 20,518 um2 at detailed placement
