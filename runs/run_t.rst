@@ -81,12 +81,91 @@ On the placement's wires the trees matched to 304.5 to 347.5 ps on clk_core, and
 The stages took longer than run S's: clock trees 1,090 s (599 s), global routing 1,043 s (892 s) and repair
 577 s (314 s), at 8 threads.
 
+Detailed routing
+----------------
+
+The router ended with no marker after its tenth iteration, in 7,152 s at 42.3 GB (run S 6,306 s):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 56808.
+   [INFO DRT-0199]   Number of violations = 10240.
+   [INFO DRT-0199]   Number of violations = 8160.
+   [INFO DRT-0199]   Number of violations = 681.
+   [INFO DRT-0199]   Number of violations = 185.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0195] Start 6th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 27.
+
+The last three iterations took 3 to 7 minutes each on the last 23 markers (metal spacing, shorts and
+end-of-line keep-outs), and the tenth left none.
+
+On the flow's extraction of the routed database, the corner report (``flow/corner_report.tcl``, run by hand
+outside make, one corner a session) reads:
+
+======================================  ======================  ======================
+figure                                  SS                      FF
+======================================  ======================  ======================
+setup WNS / TNS                         -110.2 ps / -32.9 ns    +166.0 ps / 0
+hold WNS                                +29.0 ps                -14.9 ps
+clk_core insertion                      308.6 to 373.1 ps       220.1 to 276.3 ps
+clk_div2 insertion                      296.5 to 352.7 ps       213.4 to 256.2 ps
+clk_div4 insertion                      320.5 to 347.8 ps       220.9 to 253.8 ps
+spread of clk_core with divided clocks  76.6 ps                 62.9 ps
+======================================  ======================  ======================
+
+Setup thus lost 109 ps between the repaired global routes and the routed wires (run S 38 ps). The carried
+compare no longer appears among the failing paths. Of the 400 worst endpoints of each clock, the failing
+ones are 249 of egress's ``out_data`` (worst -7.1 ps), 181 of the capture heads (-25.2 ps), 106 of frame
+control's ``watermark`` (-93.5 ps), 65 of its ``first_key`` (-24.1 ps), 116 of the lane buffers and 24 of
+``end_terms`` (-110.2 ps).
+
+The worst path runs from ``u_frame_control.open_end[30]`` to ``end_terms[1][27]``:
+
+.. code-block:: text
+
+   356.1 ^ u_frame_control.open_end[30]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+   537.4 v _146003_/Y (BUFx2_ASAP7_75t_L)          fanout 8, 37.3 fF, 180.1 ps slew
+   931.8 ^ _146005_/Y (BUFx2_ASAP7_75t_L)          fanout 10, 35.9 fF, 237.8 ps slew
+  1245.0 v u_frame_control.end_terms[1][27]$_SDFF_PP0_/D
+  1165.3 ^ u_frame_control.end_terms[1][27]$_SDFF_PP0_/CLK (capture edge, 888.9 ps later)
+  -110.2   slack (VIOLATED)
+
+Two causes add up on it. The launch flop hangs on ``clock_registers_south_3``, whose tree came out latest
+on the routed wires (373.1 ps, against at most 318.4 ps when it was matched on the global routes), while the
+capture flop hangs on ``clock_registers_south_4`` at 276.4 ps, so the path loses 80 ps to skew. And two of
+ABC's BUFx2 drive 36 to 37 fF each, which costs about 190 ps of the path and which repair on the global
+routes did not size up. The watermark path (-93.5 ps) has the same pattern, from the reset synchronizer's
+``u_second`` on ``clock_registers_south_2`` through a BUFx3 driving 40 fF with fanout 10.
+
+ECO on the routed database
+--------------------------
+
+The ECO gave the three latest trees faster delay buffers (``clock_registers_south_3`` from 373.1 to
+360.9 ps) and warned that ``clock_registers_north_3`` is late with no delay buffer ahead of it
+(FLW-0113). Its sizing at SS then ended at -39.3 ps on 121 endpoints (TNS -1.69 ns), after 219 cells sized up
+and 565 threshold swaps, and 14 pins stayed over the slew limit (up to 334.7 ps) for the slew driver sizing.
+Hold repair added 51 buffers in func and 50 in shift, to +5.0 ps at FF in both modes on the flow's timing.
+The ECO's routing of the changed nets had started when this record was written.
+
 Progress
 --------
 
 The first try of run T reached clock tree synthesis and was lost when the machine was replaced. It ran with
 the flow of commit 5c02b22. The second try was stopped once after its clock trees and went on from their
-database with the threshold swaps as the final stage (commit 36c2d25), which changes no earlier stage.
+database with the threshold swaps as the final stage (commit 36c2d25), which changes no earlier stage. Its
+ECO routing, threshold swaps and sign-off had not finished when this record was written.
 
 Sign-off's gatesim item, run on its own on run T's synthesized netlist, passed 12 of its 13 items; the last
 reads the final database, which did not exist yet.
+
+Not run or not checked
+----------------------
+
+- Sign-off has not run on run T. The routed figures above come from the flow's extraction and its corner
+  report, not from sign-off's.
+- The corner report on the routed database ran outside make, by the same script; the make target reads the
+  final database.
+- The stage times of run T are longer than run S's at the same thread count. Their cause was not looked
+  into.

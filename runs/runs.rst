@@ -309,3 +309,14 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 0 at global routing
      - \-
      - 18,281 um2 synthesized, 20,518 um2 at detailed placement
+   * - run T, detailed routing and ECO (Run T)
+     - detailed routing at 8 threads with no cap, the flow's extraction, the ECO's repair sessions; the ECO's
+       routing had started
+     - -110.2 at SS on the flow's extraction (end_terms, 80 ps of clock skew); -39.3 after the ECO's
+       sizing, 121 endpoints
+     - -32.9; -1.69 after the ECO's sizing
+     - -14.9 func at FF on the extraction, +5.0 after the ECO's hold repair
+     - \-
+     - 56,808 router markers in the first iteration, none after the tenth (119 minutes, 42.3 GB); clk_core
+       insertion 373.1 ps at SS
+     - \-
