@@ -14,47 +14,45 @@ if {![grt::have_routes]} {
 
 # REPAIR ON ROUTED WIRES
 # Each repair moves cells, so the nets that legalization touches are routed again incrementally.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc route_moved_cells {report} {
+  global flow_build
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $flow_build/reports/$report
+  global_route -end_incremental -allow_congestion -congestion_report_file $flow_build/reports/$report
+}
 
 # Both modes hold scan_mode and scan_enable constant, so repair would leave the test nets alone, and they reached
 # 2.5 ns of slew at the clock gates' test enables. They are freed while repair runs. The margins are for the
 # extracted wires: on run J, 6 pins broke the slew limit on the global routes and 1,612 once extracted, where
 # nets over 6 fF carried 8 to 16% more wire capacitance than the global routes' estimate.
-set test_ports [get_ports {scan_mode scan_enable}]
-unset_case_analysis $test_ports
-repair_design -slew_margin 20 -cap_margin 10 -verbose
-set_case_analysis 0 $test_ports
-global_route -start_incremental
-detailed_placement
-file delete -force $flow_build/reports/global_route_repair_design.rpt
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_build/reports/global_route_repair_design.rpt
+proc repair_electrical {} {
+  set test_ports [get_ports {scan_mode scan_enable}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  set_case_analysis 0 $test_ports
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_electrical
+route_moved_cells global_route_repair_design.rpt
 
 # Setup repair works on the worst 5% of the failing endpoints, as after the tree.
 estimate_parasitics -global_routing
 repair_setup -repair_tns 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-file delete -force $flow_build/reports/global_route_repair_timing.rpt
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_build/reports/global_route_repair_timing.rpt
+route_moved_cells global_route_repair_timing.rpt
 
 # Setup repair and its incremental routes undo part of the electrical repair. On run S, ABC's buffer beside lane
 # 7's head_bank[3] still drove nine loads 120 um away, at 459 ps on these global routes and 505 ps once routed. A
 # second electrical pass on the final global routes buffers such nets.
 estimate_parasitics -global_routing
-unset_case_analysis $test_ports
-repair_design -slew_margin 20 -cap_margin 10 -verbose
-set_case_analysis 0 $test_ports
-global_route -start_incremental
-detailed_placement
-file delete -force $flow_build/reports/global_route_repair_final.rpt
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_build/reports/global_route_repair_final.rpt
+repair_electrical
+route_moved_cells global_route_repair_final.rpt
 utl::info FLW 94 "[congested_gcells $flow_build/reports/global_route_repair_final.rpt] gcells overflowed after repair"
 
 # ANTENNAS
