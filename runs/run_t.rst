@@ -147,7 +147,16 @@ The ECO gave the three latest trees faster delay buffers (``clock_registers_sout
 (FLW-0113). Its sizing at SS then ended at -39.3 ps on 121 endpoints (TNS -1.69 ns), after 219 cells sized up
 and 565 threshold swaps, and 14 pins stayed over the slew limit (up to 334.7 ps) for the slew driver sizing.
 Hold repair added 51 buffers in func and 50 in shift, to +5.0 ps at FF in both modes on the flow's timing.
-The ECO's routing of the changed nets had started when this record was written.
+The ECO's incremental routing of 1,081 nets stopped after 1,995 s (40.9 GB) on a pin that it had not
+touched, as it had three times on run S:
+
+.. code-block:: text
+
+   [INFO FLW-0105] 1081 nets to route again
+   [ERROR DRT-1231] Pin u_egress.beat_event\[467\]$_SDFFE_PP0P_/SE does not have access point
+
+The stage then removed every signal wire and started routing the whole block again, which was still running
+when this record was written.
 
 Progress
 --------
@@ -155,7 +164,7 @@ Progress
 The first try of run T reached clock tree synthesis and was lost when the machine was replaced. It ran with
 the flow of commit 5c02b22. The second try was stopped once after its clock trees and went on from their
 database with the threshold swaps as the final stage (commit 36c2d25), which changes no earlier stage. Its
-ECO routing, threshold swaps and sign-off had not finished when this record was written.
+ECO's full routing, threshold swaps and sign-off had not finished when this record was written.
 
 Sign-off's gatesim item, run on its own on run T's synthesized netlist, passed 12 of its 13 items; the last
 reads the final database, which did not exist yet.

@@ -311,7 +311,7 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 18,281 um2 synthesized, 20,518 um2 at detailed placement
    * - run T, detailed routing and ECO (Run T)
      - detailed routing at 8 threads with no cap, the flow's extraction, the ECO's repair sessions; the ECO's
-       routing had started
+       incremental routing stopped on DRT-1231 after 33 minutes (40.9 GB), and its full routing had started
      - -110.2 at SS on the flow's extraction (end_terms, 80 ps of clock skew); -39.3 after the ECO's
        sizing, 121 endpoints
      - -32.9; -1.69 after the ECO's sizing
