@@ -204,10 +204,11 @@ module egress_pack #(
 
   assign landing_lane = send_late ? 2'd0 : stager_count[1:0];
 
-  // The matcher may return a credit it never had. The count is held to the CREDITS value taken when
-  // the port opened, since a later write of CREDITS applies only after the next rst_n.
-  assign credit_sum = {1'b0, credit_count} + {4'b0000, out_credit} - {4'b0000, send};
-  assign credit_next = (credit_sum > {1'b0, credit_limit}) ? credit_limit : credit_sum[3:0];
+  // The matcher may return a credit it never had. The returned credit is held to the CREDITS value taken
+  // when the port opened before a beat sent at the same edge is taken off, so a credit returned with none
+  // outstanding changes nothing. A later write of CREDITS applies only after the next rst_n.
+  assign credit_sum = {1'b0, credit_count} + {4'b0000, out_credit};
+  assign credit_next = ((credit_sum > {1'b0, credit_limit}) ? credit_limit : credit_sum[3:0]) - {3'b000, send};
 
   // Lanes without an event go out as zeros.
   assign send_events = send_slot ? beat_event[7:4] : beat_event[3:0];

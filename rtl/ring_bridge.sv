@@ -94,16 +94,11 @@ module ring_bridge (
   end
 
   // STATUS SNAPSHOT
+  // The ring node reads these registers, so they change only at a capture, which the node's handshake
+  // qualifies. rst_n leaves them alone; the node returns 0 for status reads from when it sees the core
+  // reset until the next snapshot completes.
   always_ff @(posedge clk_core) begin
-    if (rst) begin
-      snapshot_singles          <= '0;
-      snapshot_late             <= '0;
-      snapshot_carried          <= '0;
-      snapshot_dropped          <= '0;
-      snapshot_late_queue_drops <= '0;
-      snapshot_frames_closed    <= '0;
-      snapshot_beats_out        <= '0;
-    end else if (snapshot_capture) begin
+    if (snapshot_capture) begin
       snapshot_singles          <= singles;
       snapshot_late             <= late;
       snapshot_carried          <= carried;
