@@ -60,10 +60,11 @@ $(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
 	  || { rm -f $@; exit 1; }
 
 # ECO ROUTING
-# The first try routes only the nets that the repair sessions changed. If it stops on a pin without an access point
-# (DRT-1231), the second removes every signal wire and routes the block again (flow/eco.tcl, FULL REROUTE).
-# ECO_ROUTE = full starts with the second.
-ECO_ROUTE ?= incremental
+# The full route removes every signal wire and routes the block again (flow/eco.tcl, FULL REROUTE). It is the
+# default because the incremental try, which routes only the nets that the repair sessions changed, stopped on a
+# pin without an access point (DRT-1231) in each of its four runs, 33 minutes in on run T. ECO_ROUTE = incremental
+# tries it first and falls back to the full route on that error.
+ECO_ROUTE ?= full
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	@mkdir -p $(FLOW_BUILD)/reports
 	case "$(ECO_ROUTE)" in incremental|full) ;; *) echo "ECO_ROUTE must be incremental or full"; exit 1;; esac

@@ -41,9 +41,10 @@ report_tns
 repair_electrical
 route_moved_cells global_route_repair_design.rpt
 
-# Setup repair works on the worst 5% of the failing endpoints, as after the tree.
+# Setup repair works on the worst 5% of the failing endpoints, as after the tree. It repairs to a 40 ps margin,
+# because the routed wires took 38 ps of setup from these global routes on run S and 109 ps on run T.
 estimate_parasitics -global_routing
-repair_setup -repair_tns 5 -verbose
+repair_setup -repair_tns 5 -setup_margin 40 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 route_moved_cells global_route_repair_timing.rpt
 
