@@ -164,6 +164,7 @@ module helston_smt #(
   logic         config_ack;
   logic         snapshot_req;
   logic         snapshot_ack;
+  logic         snapshot_cleared;
   logic [7:0]   cfg_enable;
   logic [15:0]  cfg_allowance;
   logic [3:0]   cfg_credits;
@@ -199,6 +200,7 @@ module helston_smt #(
     .config_ack                (config_ack),
     .snapshot_req              (snapshot_req),
     .snapshot_ack              (snapshot_ack),
+    .snapshot_cleared          (snapshot_cleared),
     .snapshot_singles          (snapshot_singles),
     .snapshot_late             (snapshot_late),
     .snapshot_carried          (snapshot_carried),
@@ -223,6 +225,7 @@ module helston_smt #(
     .cfg_credits               (cfg_credits),
     .snapshot_req              (snapshot_req),
     .snapshot_ack              (snapshot_ack),
+    .snapshot_cleared          (snapshot_cleared),
     .singles                   (singles),
     .late                      (late_singles),
     .carried                   (carried_singles),

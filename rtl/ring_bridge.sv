@@ -20,6 +20,7 @@ module ring_bridge (
   // SNAPSHOT HANDSHAKE
   input  logic         snapshot_req,
   output logic         snapshot_ack,
+  output logic         snapshot_cleared,
 
   // COUNTERS
   input  logic [255:0] singles,
@@ -94,9 +95,17 @@ module ring_bridge (
   end
 
   // STATUS SNAPSHOT
-  // The ring node reads these registers, so they change only at a capture, which the node's handshake
-  // qualifies. rst_n leaves them alone; the node returns 0 for status reads from when it sees the core
-  // reset until the next snapshot completes.
+  // The ring node reads these registers, so they change only at a capture, which its handshake qualifies.
+  // rst_n leaves them alone and sets snapshot_cleared until the next capture, and the node returns 0 for
+  // status reads while it sees the flag through its synchronizer.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      snapshot_cleared <= 1'b1;
+    end else if (snapshot_capture) begin
+      snapshot_cleared <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (snapshot_capture) begin
       snapshot_singles          <= singles;

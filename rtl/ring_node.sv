@@ -22,6 +22,7 @@ module ring_node #(
   // SNAPSHOT HANDSHAKE
   output logic         snapshot_req,
   input  logic         snapshot_ack,
+  input  logic         snapshot_cleared,
   input  logic [255:0] snapshot_singles,
   input  logic [255:0] snapshot_late,
   input  logic [255:0] snapshot_carried,
@@ -217,24 +218,20 @@ module ring_node #(
   end
 
   // STATUS CLEARED
-  // rst_n clears the counters and leaves the snapshot registers alone, so
-  // status reads return 0 from the cycle in which this side sees the core
-  // reset until the next snapshot completes: the flag covers them until that
-  // snapshot starts, and snapshot_busy from then on. A ring reset leaves it.
+  // Set from rst_n until the next snapshot is captured. It is synchronized
+  // apart from the acknowledge, and either one blanks the status reads.
   logic status_cleared;
 
-  always_ff @(posedge clk_ring) begin
-    if (core_rst_ring) begin
-      status_cleared <= 1'b1;
-    end else if (snapshot_start) begin
-      status_cleared <= 1'b0;
-    end
-  end
+  synchronizer u_snapshot_cleared_sync (
+    .clk (clk_ring),
+    .d   (snapshot_cleared),
+    .q   (status_cleared)
+  );
 
   // READ MUX
   // The status registers belong to clk_core. They are taken only while no
-  // snapshot is in progress and no core reset has been seen since the last
-  // one, when they are stable.
+  // snapshot is in progress and none has been captured since rst_n, when
+  // they are stable.
   logic [2:0]  status_index;
   logic [31:0] status_value;
   logic [31:0] read_result;
@@ -292,7 +289,7 @@ module ring_node #(
         read_result = {31'd0, snapshot_busy};
       end
       default: begin
-        read_result = (snapshot_busy || status_cleared || core_rst_ring) ? 32'd0 : status_value;
+        read_result = (snapshot_busy || status_cleared) ? 32'd0 : status_value;
       end
     endcase
   end

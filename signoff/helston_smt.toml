@@ -57,8 +57,8 @@ reason = "scan flops and chains are inserted after placement, and functional mod
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.unit_rst[1]", "u_ring_bridge.config_ack", "u_ring_bridge.snapshot_ack", "u_ring_node.config_req", "u_ring_node.snapshot_req"]
-reason = "the core reset into clk_ring, and the toggles of the configuration and snapshot handshakes, each through two flops"
+from = ["u_clock_reset.unit_rst[1]", "u_ring_bridge.config_ack", "u_ring_bridge.snapshot_ack", "u_ring_bridge.snapshot_cleared", "u_ring_node.config_req", "u_ring_node.snapshot_req"]
+reason = "the core reset into clk_ring, the toggles of the configuration and snapshot handshakes, and the flag that marks the snapshot as older than rst_n, each through two flops"
 
 [[crossing]]
 scheme = "reset"
@@ -76,7 +76,7 @@ reason = "the ring node holds the configuration while its request toggle crosses
 scheme = "qualified"
 from = ["u_ring_bridge.snapshot_beats_out", "u_ring_bridge.snapshot_carried", "u_ring_bridge.snapshot_dropped", "u_ring_bridge.snapshot_frames_closed", "u_ring_bridge.snapshot_late", "u_ring_bridge.snapshot_late_queue_drops", "u_ring_bridge.snapshot_singles"]
 to = ["u_ring_node.read_value"]
-reason = "the bridge captures the snapshot at the edge that toggles its acknowledge and holds it until the next request, which the ring node sends only once the synchronized acknowledge has arrived"
+reason = "the bridge changes the snapshot only at the edge that toggles its acknowledge, which also clears the flag that rst_n sets, and holds it until the next request; the ring node takes it only while the synchronized acknowledge matches its request and the synchronized flag is low, and sends the next request only after that"
 
 [[crossing]]
 scheme = "other"
