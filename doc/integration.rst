@@ -10,8 +10,8 @@ ports do is specified in the interface document (Helston-SMT interface), and the
 specification (Helston-SMT specification).
 
 The block is not signed off. It will be once a full sign-off run ends in SIGNOFF PASS. The misses that are
-still open are listed under Open items below. The views described here were last built from the first
-full pass (run J), and come from a signed-off database once there is one.
+still open are listed under Open items below. The views described here were last built from run S's ECO
+database, and come from a signed-off database once there is one.
 
 Chunk width
 -----------
@@ -80,14 +80,16 @@ The neighbours must clock their side of each port on exactly these edges:
   them, or checks its own phase against them, before the ports open.
 
 clk_ring (10 ns) is asynchronous to clk_core. It must run after every rst_n, because the data ports open
-only once the ring bridge has captured a full configuration.
+only once the ring bridge has captured a full configuration. It may stop at other times, and the data path
+then keeps its applied configuration.
 
 Reset
 -----
 
 rst_n is active low, synchronous to clk_core, and released by the chip's reset controller on a clk_core
-edge. It lands on one register beside its pin. Its sequence is given in the specification
-(Helston-SMT specification, Resets), and the neighbours see it as follows.
+edge. It lands on two registers, one beside its pin and the egress's copy of the port hold at the centre of
+the north band. Its sequence is given in the specification (Helston-SMT specification, Resets), and the
+neighbours see it as follows.
 
 =======================================  ======================================================================
 event                                    at the ports
@@ -150,7 +152,7 @@ Supply
 ------
 
 The supply pins are the straps of the core grid on M8 and M9, which the floorplan defines as the grid's
-pins, VDD and VSS alternating, M8 horizontal (1.6 um wide at a 21.6 um pitch) and M9 vertical (1.6 um at
+pins, VDD and VSS alternating, M8 horizontal (1.6 um wide at a 10.8 um pitch) and M9 vertical (1.6 um at
 20.0 um). They cover the core's width and height, and the abstract gives their positions. Below them the
 grid has M7 and M5 straps, narrow M6 straps that join them, and M1 and M2 rails.
 

@@ -83,9 +83,9 @@ Divider phase
 
 Let R0 be the clk_core edge at which rst_n is first sampled high after a reset of at least 16 cycles. The
 logic reset ends at edge R0 + 1. clk_div2 then rises at edges R0 + 3 + 2k and clk_div4 at edges R0 + 5 + 4k,
-for k = 0, 1, 2 and so on. in_phase is 0 until the first clk_div2 edge after reset and toggles at each
-clk_div2 edge from there, and out_phase does the same on clk_div4. The phase depends only on the edge that
-releases rst_n, never on the reset's length.
+for k = 0, 1, 2 and so on. in_phase is 0 in reset, first toggles at edge R0 + 3 and then toggles at each
+clk_div2 edge. out_phase is 0 in reset and first toggles at edge R0 + 5, then at each clk_div4 edge. The
+phase depends only on the edge that releases rst_n, never on the reset's length.
 
 Ingress behaviour
 -----------------
@@ -102,6 +102,10 @@ whenever the ports are open, and its transfers are discarded.
 After the grid is set, in_ready falls when the lane's two-entry input buffer is full. The buffer fills when
 a single waits for the window, when the lane has no credit for its queue in clk_core, or when the banks are
 contended.
+
+A frame closes only once the watermark of every enabled stream is at or after its end (Helston-SMT
+specification, Watermarks). An enabled stream without singles must therefore send idle markers, at a rate
+of the aggregator's choice. An enabled stream that sends nothing stops every close.
 
 Outcome of each single
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -147,8 +151,8 @@ Credits
 
 After each reset the credit count is loaded with the CREDITS register. Each beat spends one credit. Each
 clk_div4 cycle with out_credit high returns one. A credit that would raise the count above the CREDITS
-value is ignored, so credits returned while none is outstanding change nothing. With the count at 0 no beat
-is sent and the tree stops behind the packer.
+value is ignored, so credits returned while none is outstanding change nothing, also when a beat leaves at
+the same clk_div4 edge. With the count at 0 no beat is sent and the tree stops behind the packer.
 
 Ring
 ----
@@ -185,7 +189,10 @@ byte has arrived. A run of fewer than six valid bytes changes no register. Since
 before the node can know how long the run is, such a run is still forwarded with its hop count decremented,
 or with its operation set to done at hop 0, and a short read has the data bytes that did arrive replaced.
 
-While ring_rst_n is in effect, ring_out_valid is low and all registers hold their defaults.
+ring_rst_n reaches the node through a two-flop synchronizer in clk_ring. From the third clk_ring edge after
+ring_rst_n falls, ring_out_valid is low and ENABLE, ALLOWANCE and CREDITS hold their defaults. The node takes
+bytes again from the third clk_ring edge after ring_rst_n rises, or from the fourth if the rise meets an
+edge. A byte before then is dropped, so the previous node must send nothing until then.
 
 Registers
 ~~~~~~~~~
@@ -217,14 +224,19 @@ address    name              type  default     meaning
 
 The counters count from rst_n, wrap at 2^32, and are read through a snapshot: a write to SNAPSHOT copies
 every counter into the status registers at one clk_core edge, and STATUS bit 0 stays high until the copy
-is done. A read of a status register while STATUS bit 0 is high returns 0. A write to SNAPSHOT is also
-ignored while the ring sees the clk_core side in reset. A ring reset
-leaves the counters and the snapshot alone. An rst_n resets them to 0.
+is done. A read of a status register while STATUS bit 0 is high returns 0.
+
+rst_n clears the counters and leaves the status registers as they are. Within three clk_ring cycles of
+the logic reset, status reads start to return 0, and they return 0 until a snapshot taken after the reset
+completes. A read that comes earlier returns the last snapshot. A snapshot started while the clk_core side
+is in reset copies nothing. A ring reset leaves the counters and the status registers alone.
 
 ENABLE, ALLOWANCE and CREDITS reach the data path by the configuration handshake (Helston-SMT specification,
-Handshakes), within two transfers, which repeat every three clk_ring cycles (30 ns). ALLOWANCE keeps bits
-15:0 of the written value before it saturates, and CREDITS keeps bits 3:0. CREDITS is taken only when the egress port opens
-after an rst_n.
+Handshakes). A write of ENABLE or ALLOWANCE applies to every transfer accepted from six clk_ring cycles and
+eight clk_core cycles after the clk_ring edge that takes its sixth byte. Which earlier transfers take it is
+free. ALLOWANCE can also reach transfers still in the lane's input buffer, because a lane applies it when
+it decides a transfer. ALLOWANCE keeps bits 15:0 of the written value before it saturates, and CREDITS
+keeps bits 3:0. CREDITS is taken only when the egress port opens after an rst_n.
 
 Where requests meet
 -------------------
@@ -244,7 +256,9 @@ single 16 frames ahead                    waits with in_ready low; its key moves
 ring write during a snapshot              a write to SNAPSHOT is ignored; a write to ENABLE, ALLOWANCE or
                                           CREDITS is stored and goes with the next configuration transfer
 ring read during a snapshot               status registers return 0; STATUS is exact
-credit returned with none outstanding     ignored, the count stays at the CREDITS value
+status read meeting rst_n                 the last snapshot or 0, never a mix of the two
+credit returned with none outstanding     ignored, the count stays at the CREDITS value, or goes to
+                                          CREDITS - 1 when a beat leaves at the same clk_div4 edge
 late queue full                           the late single is dropped and counted in LATE_QUEUE_DROPS
 rst_n during a configuration transfer     the clk_core side takes the next transfer after reset; no port
                                           opens before it
@@ -279,10 +293,11 @@ Every decision is taken at a clk_div4 edge from the values before it.
 - The port is open at an edge when the configuration has been captured after reset and the ports are
   not held.
 - The credit counter takes the CREDITS value at every edge where the port is closed and at the first
-  edge where it is open. From the next edge it counts one up for out_credit high and one down for each
-  beat sent, and never above the CREDITS value.
+  edge where it is open. From the next edge it adds one for out_credit high, but never above the CREDITS
+  value, and then takes one off for a beat sent.
 - A beat is sent at an edge where the port is open, was open at the edge before, and the counter is
   not zero. It shows as out_valid high for the following clk_div4 cycle.
-- Lanes with out_keep low carry zeros in out_data and out_carried. While out_valid is low the other
-  outputs hold the last beat.
+- Lanes with out_keep low carry zeros in out_data and out_carried. While out_valid is low, out_data,
+  out_keep, out_carried, out_late and out_frame_end hold the last beat, or read 0 if no beat has been
+  sent since the logic reset.
 - BEATS_OUT counts every beat sent, frame or late.

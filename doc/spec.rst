@@ -3,9 +3,10 @@ Helston-SMT specification
 
 Helston-SMT takes eight time-ordered streams of 64-bit singles from the link aggregator and gives the
 coincidence matcher one stream in timestamp order, four events to a 256-bit beat. It is one flat block,
-``helston_smt``, in ASAP7 at 1.125 GHz, with nine register-file macros. This document is the plan of the
-block: its behaviour, its units and pipeline, its clocking and resets, and its floorplan. What is seen at
-the ports and the ring registers is given in the interface document (Helston-SMT interface).
+``helston_smt``, in ASAP7 at 1.125 GHz, with five register-file macros at its chunk width of 4 (nine at the
+planned 8). This document is the plan of the block: its behaviour, its units and pipeline, its clocking and
+resets, and its floorplan. What is seen at the ports and the ring registers is given in the interface
+document (Helston-SMT interface).
 
 We sort in frames. Ingress gives each single a frame from its timestamp and writes it into that frame's
 chunk slot in the frame banks. When every enabled stream's watermark has passed a frame, the frame is
@@ -210,8 +211,9 @@ index         chunk index, 0 to C - 1 (write)
 watermark     the lane's W after this entry
 ============  ==================================================
 
-The lane sends a watermark-only entry when W has moved and it has nothing else to send, and before a
-single waits. Each lane counts its singles, late singles, carried singles and dropped singles.
+The lane sends a watermark-only entry when W has moved and it has nothing else to send, when its ENABLE
+bit changes, and before a single waits. Each lane counts its singles, late singles, carried singles and
+dropped singles.
 
 The lane keeps its own copy of R and S. When frame control's R differs from the copy, the lane clears the
 fill count of its copy's slot and advances the copy by one frame, one frame a clk_div2 cycle. The copy is
@@ -324,8 +326,9 @@ let frame N + 1 follow frame N with no lost cycle, and a frame is read in 8 cycl
 drain it.
 
 The figure ``egress_events_per_kcycle`` counts events on the egress port per 1000 core cycles from the
-first beat of frame 4 to the last beat of frame 35, with every stream filling its chunk in every frame,
-no late single, and frames offered faster than the tree drains them. The limit is at least 975.
+clk_div4 edge that sends frame 4's first beat to the clk_div4 edge after frame 35's last beat, with frames
+counted from 0 at the grid origin, every stream filling its chunk in every frame, no late single, and
+frames offered faster than the tree drains them. The limit is at least 975.
 
 Latency
 ~~~~~~~
@@ -389,9 +392,10 @@ L + 8, and so on. The units leave reset at L + 2, so their first divided-clock e
 L + 4 on both clocks. L follows the edge at which rst_n is first sampled high by a fixed number of cycles
 (see Resets), so the phase depends on the release of rst_n alone and not on the length of the reset.
 
-Two outputs carry the phase to the neighbours. in_phase is a clk_div2 register that toggles at every
-clk_div2 edge after reset, and out_phase is a clk_div4 register that does the same. The aggregator and the
-matcher align their own dividers to them.
+Two outputs carry the phase to the neighbours. in_phase is a clk_div2 register of the clock and reset
+unit, which takes the sequence's reset without a copy, so it toggles at every clk_div2 edge from L + 2.
+out_phase is a clk_div4 register of the egress and toggles at every clk_div4 edge from L + 4. The
+aggregator and the matcher align their own dividers to them.
 
 Clock arrival differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,11 +444,17 @@ in clk_core and starts a fixed sequence:
 The minimum length of rst_n is 16 clk_core cycles. It covers the port hold (one clk_div4 period), the
 logic reset reaching every divided-clock register (at least one clk_div4 period with the gates open), and
 the pipelines and handshakes below it. A reset of rst_n alone clears the data path, the counters and the
-clk_core side of the ring handshakes, and keeps the ring registers. Since the ring bridge copies the whole
-configuration again after every rst_n, the data path then runs with the values that the ring reads back.
+clk_core side of the ring handshakes, and keeps the ring registers and the status snapshot registers.
+What status reads then return is given in the interface (Helston-SMT interface, Registers). Since the ring
+bridge copies the whole configuration again after every rst_n, the data path then runs with the values that
+the ring reads back.
 
-Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The flops of the
-reset sequence, which sample rst_n, the reset copies and the stages of every synchronizer have none.
+Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one, except these:
+
+- the flops of the reset sequence, which sample rst_n, and the reset copies,
+- the stages of every synchronizer, and the ring bridge's seen registers, which follow them through every
+  reset (see Handshakes),
+- the status snapshot registers, which change only at a capture (see Handshakes).
 
 The logic reset would otherwise be one net to about 20,000 flops across the whole block. Each unit region
 (each lane with its capture queue, each frame bank, the crossbar, frame control, the sorter, each half of
@@ -459,8 +469,8 @@ ring_rst_n
 ~~~~~~~~~~
 
 ring_rst_n is asynchronous. Two flops synchronize it into clk_ring and two into clk_core. While it is in
-effect, the ring forwards nothing, the ring registers take their defaults, and the data path keeps its
-applied configuration. When it ends, the next configuration transfer brings the defaults into the data
+effect, the ring forwards nothing, the configuration registers take their defaults, and the data path keeps
+its applied configuration. When it ends, the next configuration transfer brings the defaults into the data
 path. The minimum length of ring_rst_n is 4 clk_ring cycles.
 
 Handshakes
@@ -471,7 +481,9 @@ side loads a holding register from the configuration registers and toggles its r
 sees the synchronized toggle, captures the holding register and toggles its acknowledge, and the ring side
 starts the next transfer once it sees that acknowledge. A transfer takes three clk_ring cycles, so a write
 to a configuration register reaches the data path within about 60 ns. The status snapshot works the same
-way in the other direction, started by a ring write.
+way in the other direction, started by a ring write. rst_n sets a flag in the ring bridge that the next
+capture clears, and the ring node, which sees it through a synchronizer of its own, returns 0 for status
+reads while it is set.
 
 The ring bridge sits at the east edge, while the units that take the configuration lie across the whole
 block. Every unit therefore registers a captured value before any logic uses it:
