@@ -78,7 +78,10 @@ late            late singles in every cycle around a close, with the closing and
                 singles on both sides of the end
 credits         credits returned with none outstanding, rst_n alone keeping the ring's       C5
                 values (4 credits, streams 0 and 7 disabled), CREDITS 0 and 15, CREDITS
-                written without rst_n changing neither the count nor its ceiling
+                written without rst_n changing neither the count nor its ceiling; with 4
+                credits and with 1, a spare credit at every clk_div4 edge up to and at
+                the edge of the first beat and none after, so exactly 3 and 0 more beats
+                must leave
 wrap            keys across the 2^32 wrap, first keys anywhere after a reset in              R7, C3
                 mid-traffic (0x90000000, 0x10000000, 0xFFFFFF00, and 0x10 less the
                 allowance)
@@ -96,7 +99,11 @@ reset_core      rst_n of every length modulo 4 at and near the minimum, asserted
                 phase of clk_div4 in mid-traffic and in saturated traffic, with ingress,     C5, R6
                 egress and ring asked in the first cycle after; a snapshot during rst_n;
                 a SNAPSHOT write while the ring sees the reset, with STATUS read right
-                behind it; rst_n in each of 100 core cycles after a configuration
+                behind it; SINGLES[0] read back to back across rst_n of 16 to 19 and 40
+                cycles, started at twelve points of the packet, where every read must
+                give the last snapshot or 0, and 0 once its address byte is sent 30 ns
+                or more after the logic reset, also after traffic, until the next
+                snapshot; rst_n in each of 100 core cycles after a configuration
                 write, every third one with another stream disabled through the start
                 step
 reset_ring      ring_rst_n alone in mid-traffic with an access in the first cycle after      R6
@@ -110,6 +117,29 @@ ring            defaults, fields and saturation, unused addresses and aliases, h
 The throughput figure counts the events of every beat from the first beat of frame 4 to the last beat of
 frame 35, over the cycles from the first of those beats to four cycles after the last, so a beat on every
 clk_div4 edge gives 1000.
+
+Snapshot check
+--------------
+
+The ring node takes the status snapshot registers in clk_ring without a synchronizer, so they may change
+only at a capture, while the node's snapshot_busy is high. A change at another edge shows at no port in
+a simulation without delays, and the sign-off bench may not reach inside the design. The check is
+therefore a module of its own, ``snapshot_check`` in ``tb/snapshot_check.sv``, bound into
+``helston_smt``. It ends a run with BENCH FAIL at any clk_core edge that changes one of the registers
+while snapshot_busy is low. ``make unit`` builds the bench with it as the sign-off builds the bench, and
+runs it with every plusargs entry of ``design.json``.
+
+The unit benches hold the ring and egress units to the same rules:
+
+- ``tb_handshake`` applies the snapshot check at every clk_core edge. After rst_n at each of 90 core
+  cycles of a snapshot, the registers must hold the last copy or a whole new one, and SINGLES[0] must
+  read 0 unless the copy was taken after the reset.
+- ``tb_ring_node`` requires status reads of 0 before the first snapshot, and after rst_n until the next
+  snapshot, with the snapshot registers left as they were by rst_n.
+- ``tb_egress_pack`` compares the credit counter with its model at every clk_div4 edge. The model adds
+  a returned credit up to cfg_credits and then takes off the beat. With 4 credits and with 1, spare
+  credits go out up to and at the edge of the first beat, and every credit is then withheld for 200
+  clk_div4 cycles, in which exactly 4 and 1 beats must leave.
 
 Results
 -------
@@ -127,6 +157,34 @@ changes. ``signoff run --only lock,design,bench -j 2`` passes all twelve runs (1
 with the same figures. Built by hand with Verilator, every run passes at width 4 over seeds 1 to 8,
 and runs latency and enable_traffic pass at widths 5 and 8 over seeds 1 to 4. The twelve runs take
 4.0 s together at seed 1, of which run latency takes 0.10 s.
+
+The spare credit of run credits, the status reads across rst_n of run reset_core and the snapshot check
+were run on the RTL of commit 2765280 and of commit 5d4f60a. The bench was built with Verilator 5.046
+and the flags of the sign-off's bench check (``--timing``, ``--x-initial unique``, ``--x-assign unique``,
+``-O1``), with the kit cells from the unit benches' models, and each plusargs entry of ``design.json``
+was run at seed 1 with ``+period_ns=0.888889``, four runs at a time. The sign-off itself was not run.
+On commit 2765280 all twelve runs pass, with and without the snapshot check, in 5.9 s of CPU time
+together (reset_core 2.0 s, enable_traffic 1.6 s, the rest under 0.7 s each). Runs credits and
+reset_core also pass at seeds 2 to 7 from random register states. On commit 5d4f60a:
+
+=============================  ====================================================  =====================
+check                          RTL of commit 5d4f60a                                 RTL of commit 2765280
+=============================  ====================================================  =====================
+run credits                    BENCH FAIL credits: 5 beats outstanding against 4     BENCH PASS
+                               credits, at seeds 1 to 5
+run reset_core                 BENCH PASS                                            BENCH PASS
+twelve runs with the snapshot  window, credits, wrap, reset_core and reset_ring      all pass
+check                          fail with BENCH FAIL snapshot: a status snapshot
+                               register changed at a clk_core edge where the ring
+                               node's snapshot_busy was 0
+tb_egress_pack, seeds 1 to 4   FAIL at every seed, at seed 1 with 5 beats with the   PASS
+                               credits withheld, expected 4, and credit count 5,
+                               model 4
+=============================  ====================================================  =====================
+
+Run reset_core passes on both, because a status read returns the last snapshot or 0 on either RTL in
+a simulation without delays. Only the snapshot check tells them apart. ``tb_handshake`` and
+``tb_ring_node`` need the snapshot flag's port, so they were run on commit 2765280 alone.
 
 Run enable failed at first in most seeds: frames stopped closing once a stream was disabled. The fault
 was in the bench. Its traffic draws each stream's count of singles in a frame at random from zero up to

@@ -158,6 +158,7 @@ module helston_smt_tb;
   bit     ports_open;
   longint open_cycle;
   bit     closing;
+  real    logic_reset_ns;
 
   function automatic bit div2_edge(longint m);
     if (!phase_known || m < release_edge + 3) begin
@@ -276,6 +277,8 @@ module helston_smt_tb;
   int          extra_credits;
   longint      credit_edge;
   bit          credit_is_extra;
+  bit          credit_until_beat;      // a spare credit at every edge up to the first beat
+  int          beats_at_spare_credit;
   int          beats_out;
   longint      last_beat_cycle;
   bit          frame_open;
@@ -329,6 +332,7 @@ module helston_smt_tb;
 
     if (reset_active && m == hold_edge + 8) begin
       phase_known = 0;
+      logic_reset_ns = $realtime;
     end
 
     check_phase(m);
@@ -452,6 +456,8 @@ module helston_smt_tb;
   // EGRESS
   // A beat after edge m was decided from the count before m, so the credit sampled at m comes after it
   function automatic void egress_edge(longint m);
+    bit beat_sent;
+    beat_sent = 0;
     if (closing && m >= hold_out_edge) begin
       closing = 0;
       frame_open = 0;
@@ -471,6 +477,7 @@ module helston_smt_tb;
         outstanding++;
         owed++;
         beats_out++;
+        beat_sent = 1;
         last_beat_cycle = m;
         if (outstanding > credit_limit) begin
           fail($sformatf("%0d beats outstanding against %0d credits", outstanding, credit_limit));
@@ -497,6 +504,15 @@ module helston_smt_tb;
       end
     end
 
+    // The first beat after the spare credits must leave at an edge that samples one
+    if (credit_until_beat && beat_sent) begin
+      if (credit_edge != m || !credit_is_extra) begin
+        fail("the first beat left at an edge without a spare credit");
+      end
+      credit_until_beat = 0;
+      beats_at_spare_credit = beats_out;
+    end
+
     if (credit_edge == m) begin
       if (!credit_is_extra) begin
         outstanding--;
@@ -506,7 +522,11 @@ module helston_smt_tb;
 
     out_credit = 0;
     if (ports_open && !reset_active) begin
-      if (extra_credits > 0) begin
+      if (credit_until_beat) begin
+        out_credit = 1;
+        credit_edge = m + 4;
+        credit_is_extra = 1;
+      end else if (extra_credits > 0) begin
         out_credit = 1;
         credit_edge = m + 4;
         credit_is_extra = 1;
@@ -812,6 +832,7 @@ module helston_smt_tb;
   bit          ring_reset_active;
   longint      ring_reset_cycle;
   longint      ring_release_cycle;
+  real         ring_address_ns[int];   // when each packet's address byte was driven
 
   always @(negedge clk_ring) begin
     if (started && !failed) begin
@@ -865,6 +886,9 @@ module helston_smt_tb;
     if (ring_tx.size() > 0) begin
       drive = ring_tx.pop_front();
     end
+    if (drive.valid && drive.request >= 0 && drive.position == 1) begin
+      ring_address_ns[drive.request] = $realtime;
+    end
     ring_in_valid = drive.valid;
     ring_in_data = drive.valid ? drive.data : 8'h00;
     ring_history[(ring_cycle + 1) % 8] = drive;
@@ -895,6 +919,7 @@ module helston_smt_tb;
     outstanding = 0;
     extra_credits = 0;
     credit_edge = -1;
+    credit_until_beat = 0;
   endfunction
 
   // SEQUENCES
@@ -2059,6 +2084,16 @@ module helston_smt_tb;
       end
     endtask
 
+    // Beats after the one that met a spare credit, with the count at CREDITS before it
+    task automatic check_spare_credit(int credits);
+      if (credit_until_beat) begin
+        fail("no beat left while spare credits were returned");
+      end else if (beats_out - beats_at_spare_credit != credits - 1) begin
+        fail($sformatf("%0d beats followed the beat that met a spare credit with %0d credits, expected %0d",
+                       beats_out - beats_at_spare_credit, credits, credits - 1));
+      end
+    endtask
+
     function automatic void push_full_frames(longint first, int count);
       for (longint frame = first; frame < first + count; frame++) begin
         for (int s = 0; s < 8; s++) begin
@@ -2102,11 +2137,15 @@ module helston_smt_tb;
       if (credit_limit != 4) begin
         fail("CREDITS was not taken after rst_n");
       end
+
+      // Spare credits up to and at the edge of the first beat, then none: exactly 3 more beats
       credit_mode = 1;
+      credit_until_beat = 1;
       start_grid($urandom(), 1);
       push_full_frames(1, 2);
       push_markers(4);
       expect_outstanding(4);
+      check_spare_credit(4);
       credit_mode = 0;
       drain();
       foreach (bench_singles[s]) begin
@@ -2124,10 +2163,12 @@ module helston_smt_tb;
       core_reset(17);
       wait_open();
       credit_mode = 1;
+      credit_until_beat = 1;
       start_grid($urandom(), 0);
       push_full_frames(1, 1);
       push_markers(3);
       expect_outstanding(1);
+      check_spare_credit(1);
       credit_mode = 0;
       drain();
       ring_write(REG_CREDITS, 15);
@@ -2820,6 +2861,72 @@ module helston_smt_tb;
       drain();
       check_counters();
 
+      // Status reads across rst_n. Each gives the last snapshot or 0, and from three clk_ring cycles after
+      // the logic reset every read gives 0 until the next snapshot completes. The reads run back to back,
+      // and rst_n starts at another core cycle of the packet in each round.
+      for (int round = 0; round < 12; round++) begin
+        int requests[$];
+        logic [31:0] last_snapshot;
+        logic [31:0] value;
+        int kept;
+        int cleared;
+        int length;
+        bit done;
+        real latest_kept;
+
+        last_snapshot = bench_singles[0];
+        if (last_snapshot == 0) begin
+          fail("SINGLES[0] is 0 before the status reads across rst_n");
+        end
+        for (int i = 0; i < 20; i++) begin
+          requests.push_back(queue_packet(OP_READ, 0, REG_SINGLES, 32'h0, 6));
+        end
+        length = (round % 3 == 2) ? 40 : 16 + round % 4;
+        wait_cycles(50 + 6 * round);
+        core_reset(length);
+
+        kept = 0;
+        cleared = 0;
+        latest_kept = -1000.0;
+        foreach (requests[i]) begin
+          wait_request(requests[i], done);
+          if (!done) begin
+            fail("a SINGLES[0] read across rst_n never came back");
+          end
+          value = result_data(requests[i]);
+          if (value != 0 && value != last_snapshot) begin
+            fail($sformatf("SINGLES[0] reads %h across rst_n, the last snapshot was %h", value, last_snapshot));
+          end else if (value != 0 && cleared > 0) begin
+            fail("SINGLES[0] gave the last snapshot again after it had read 0");
+          end else if (value != 0 && ring_address_ns[requests[i]] >= logic_reset_ns + 30.0) begin
+            fail($sformatf("SINGLES[0] reads %h %0.1f ns after the logic reset", value,
+                           ring_address_ns[requests[i]] - logic_reset_ns));
+          end
+          if (value == 0) begin
+            cleared++;
+          end else begin
+            kept++;
+            latest_kept = ring_address_ns[requests[i]] - logic_reset_ns;
+          end
+        end
+        if (kept == 0 || cleared == 0) begin
+          fail($sformatf("status reads across rst_n: %0d kept and %0d cleared, expected both", kept, cleared));
+        end
+        note($sformatf("rst_n of %0d cycles: %0d status reads gave the last snapshot, the last of them sent %0.1f ns from the logic reset, and %0d gave 0",
+                       length, kept, latest_kept, cleared));
+
+        wait_open();
+        start_grid($urandom(), 1);
+        push_traffic(0, 6, 8'h00);
+        push_markers(9);
+        drain();
+        ring_read(REG_SINGLES, value);
+        if (value != 0) begin
+          fail($sformatf("SINGLES[0] reads %h after rst_n with no snapshot since", value));
+        end
+        check_counters();
+      end
+
       // rst_n in each cycle of the configuration transfer that follows a ring write. Every third
       // write disables one stream, each in turn, which the start step must then leave out.
       for (int offset = 0; offset < 100; offset++) begin
@@ -3149,6 +3256,7 @@ module helston_smt_tb;
     ring_in_data = 0;
     phase_known = 0;
     release_edge = 0;
+    logic_reset_ns = 0.0;
     reset_active = 1;
     hold_edge = 1;
     hold_in_edge = 1;
@@ -3165,6 +3273,8 @@ module helston_smt_tb;
     credit_limit = 8;
     credit_edge = -1;
     credit_is_extra = 0;
+    credit_until_beat = 0;
+    beats_at_spare_credit = 0;
     last_beat_cycle = 0;
     frame_open = 0;
     frame_first_cycle = 0;

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Lint and unit benches of the clock, reset and ring units; build products go to build/ring.
+# Lint and unit benches of the clock, reset and ring units, and the top-level bench with the snapshot check;
+# build products go to build/ring.
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -57,6 +58,37 @@ run_bench() {
 run_bench tb_clock_reset
 run_bench tb_ring_node
 run_bench tb_handshake
+
+# TOP-LEVEL BENCH WITH THE SNAPSHOT CHECK
+# The sign-off bench may not reach inside the design, so the snapshot check is bound in here, and the
+# top-level bench is built as the sign-off builds it and run with every plusargs entry of design.json.
+TOP=$BUILD/top_snapshot
+rm -rf "$TOP"
+design=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$ROOT/design.json")
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$ROOT/design.json")
+runs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$ROOT/design.json")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$ROOT/design.json")
+
+cd "$ROOT"
+if verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique -CFLAGS -O1 --Mdir "$TOP" --top-module helston_smt_tb -o bench \
+    -y "$TESTS/cells" $design $bench tb/snapshot_check.sv >"$TOP.build.log" 2>&1; then
+  for run in $runs; do
+    name=${run#+test=}
+    "$TOP/bench" $run +period_ns="$period" >"$TOP.$name.log" 2>&1 || true
+    if grep -q '^BENCH PASS' "$TOP.$name.log" && ! grep -q 'BENCH FAIL' "$TOP.$name.log"; then
+      echo "PASS top-level $name with the snapshot check"
+    else
+      grep 'BENCH FAIL' "$TOP.$name.log" || tail -n 5 "$TOP.$name.log"
+      echo "FAIL top-level $name with the snapshot check"
+      failures=$((failures + 1))
+    fi
+  done
+else
+  tail -n 20 "$TOP.build.log"
+  echo "FAIL top-level bench with the snapshot check (build)"
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL ring unit tests: $failures"

@@ -51,6 +51,7 @@ module tb_handshake;
   logic         config_ack;
   logic         snapshot_req;
   logic         snapshot_ack;
+  logic         snapshot_cleared;
   logic         cfg_valid;
   logic [7:0]   cfg_enable;
   logic [15:0]  cfg_allowance;
@@ -108,6 +109,7 @@ module tb_handshake;
     .config_ack                (config_ack),
     .snapshot_req              (snapshot_req),
     .snapshot_ack              (snapshot_ack),
+    .snapshot_cleared          (snapshot_cleared),
     .snapshot_singles          (snapshot_singles),
     .snapshot_late             (snapshot_late),
     .snapshot_carried          (snapshot_carried),
@@ -132,6 +134,7 @@ module tb_handshake;
     .cfg_credits               (cfg_credits),
     .snapshot_req              (snapshot_req),
     .snapshot_ack              (snapshot_ack),
+    .snapshot_cleared          (snapshot_cleared),
     .singles                   (singles),
     .late                      (late),
     .carried                   (carried),
@@ -193,19 +196,12 @@ module tb_handshake;
     return snapshot_beats_out;
   endfunction
 
-  // The snapshot is either all zero (reset) or every word is from one edge.
+  // Every word of the snapshot is from one edge.
   task automatic snapshot_base(output logic [31:0] base, output logic consistent);
     base = snapshot_word(0) - counter_offset(0);
     consistent = 1'b1;
-    if (snapshot_word(0) == 32'd0) begin
-      base = 32'd0;
-      for (int i = 1; i < 35; i++) begin
-        consistent &= snapshot_word(i) == 32'd0;
-      end
-    end else begin
-      for (int i = 1; i < 35; i++) begin
-        consistent &= snapshot_word(i) == base + counter_offset(i);
-      end
+    for (int i = 1; i < 35; i++) begin
+      consistent &= snapshot_word(i) === base + counter_offset(i);
     end
   endtask
 
@@ -227,6 +223,8 @@ module tb_handshake;
   logic        ring_rst_core_before;
   logic        ring_rst_before;
   logic [31:0] snapshot_first_before;
+  logic [1119:0] snapshot_before;
+  logic        busy_before;
   int          cfg_changes;
   logic [27:0] cfg_change_value [64];
   logic        cfg_change_in_ring_reset [64];
@@ -239,6 +237,9 @@ module tb_handshake;
     ring_rst_core_before  = ring_rst_core;
     ring_rst_before       = ring_rst;
     snapshot_first_before = snapshot_singles[31:0];
+    snapshot_before       = {snapshot_singles, snapshot_late, snapshot_carried, snapshot_dropped,
+                             snapshot_late_queue_drops, snapshot_frames_closed, snapshot_beats_out};
+    busy_before           = u_node.snapshot_busy;
     #1;
     cfg_after = {cfg_enable, cfg_allowance, cfg_credits};
     if (checks_on) begin
@@ -257,6 +258,12 @@ module tb_handshake;
         if (ring_rst_core_before || ring_rst_before) begin
           fail("configuration captured while the ring was in reset");
         end
+      end
+      // The node reads the snapshot without a synchronizer, so it may change only while the node waits
+      // for the acknowledge.
+      if ({snapshot_singles, snapshot_late, snapshot_carried, snapshot_dropped, snapshot_late_queue_drops,
+           snapshot_frames_closed, snapshot_beats_out} !== snapshot_before && busy_before !== 1'b1) begin
+        fail("snapshot changed while the ring node's snapshot_busy was low");
       end
       if (!rst_before && snapshot_singles[31:0] !== snapshot_first_before) begin
         snapshot_changes++;
@@ -447,6 +454,7 @@ module tb_handshake;
   int          snapshot_taken_before_ring_reset = 0;
   int          snapshot_taken_before_rst = 0;
   int          snapshot_taken_after_rst = 0;
+  int          snapshot_kept = 0;
   int          opened_with_new = 0;
 
   initial begin
@@ -550,8 +558,9 @@ module tb_handshake;
 
     $display("%0t start: snapshot, rst_n alone", $time);
     // SNAPSHOT, rst_n ALONE
-    // The handshake finishes, and the snapshot reads zero after rst_n, as
-    // the counters do.
+    // The handshake finishes. rst_n leaves the snapshot registers alone, so
+    // they keep the last copy or take a whole one before rst or after it
+    // ends. Status reads give 0 after rst_n until a copy taken after it.
     for (int d = RST_FIRST; d < RST_LAST; d++) begin
       ring_write(8'h04, 32'h0);
       wait_snapshot_idle("before rst_n");
@@ -573,13 +582,23 @@ module tb_handshake;
       join
       wait_ports_open($sformatf("snapshot, rst_n at %0d", d));
       wait_snapshot_idle($sformatf("rst_n at %0d", d));
-      // Zero, or a whole copy taken after rst ended.
+
+      // The counters start again from 0 after rst, so a copy taken after it has the smaller base
       snapshot_base(base_after, consistent);
-      if (!consistent || base_after > count_base) begin
-        fail($sformatf("snapshot after rst_n at %0d: base %h, consistent %b", d, base_after, consistent));
+      if (!consistent) begin
+        fail($sformatf("snapshot after rst_n at %0d: base %h is not from one edge", d, base_after));
       end
-      if (base_after != 32'd0) begin
+      if (base_after == base_before) begin
+        snapshot_kept++;
+      end else if (base_after < base_before) begin
         snapshot_taken_after_rst++;
+      end
+      ring_read(8'h10, value);
+      if (base_after < base_before && value !== snapshot_word(0)) begin
+        fail($sformatf("rst_n at %0d: SINGLES[0] reads %h after a snapshot taken after rst, expected %h", d, value,
+                       snapshot_word(0)));
+      end else if (base_after >= base_before && value !== 32'd0) begin
+        fail($sformatf("rst_n at %0d: SINGLES[0] reads %h with no snapshot since rst", d, value));
       end
     end
 
@@ -702,14 +721,13 @@ module tb_handshake;
     $display("ring_rst_n sweep: new value taken before the ring reset in %0d of %0d", taken_before_ring_reset,
              RING_LAST - RING_FIRST);
     $display("rst_n sweep: ports opened with the new value in %0d of %0d", opened_with_new, RST_LAST - RST_FIRST);
-    $display("rst_n snapshot sweep: snapshot taken before rst in %0d, after rst in %0d, of %0d",
-             snapshot_taken_before_rst, snapshot_taken_after_rst, RST_LAST - RST_FIRST);
+    $display("rst_n snapshot sweep: snapshot taken before rst in %0d, after rst in %0d, kept in %0d, of %0d",
+             snapshot_taken_before_rst, snapshot_taken_after_rst, snapshot_kept, RST_LAST - RST_FIRST);
     $display("ring_rst_n snapshot sweep: snapshot taken before the ring reset in %0d of %0d",
              snapshot_taken_before_ring_reset, RING_LAST - RING_FIRST);
     if (taken_before_rst == 0 || taken_before_rst == RST_LAST - RST_FIRST
         || taken_before_ring_reset == 0 || taken_before_ring_reset == RING_LAST - RING_FIRST
-        || snapshot_taken_before_rst == 0 || snapshot_taken_after_rst == 0
-        || snapshot_taken_before_rst + snapshot_taken_after_rst == RST_LAST - RST_FIRST
+        || snapshot_taken_before_rst == 0 || snapshot_taken_after_rst == 0 || snapshot_kept == 0
         || opened_with_new == 0 || opened_with_new == RST_LAST - RST_FIRST
         || snapshot_taken_before_ring_reset == 0 || snapshot_taken_before_ring_reset == RING_LAST - RING_FIRST) begin
       fail("a sweep did not reach both sides of a transfer");

@@ -118,6 +118,7 @@ module tb_ring_node;
       logic [3:0]   config_hold_credits;
       logic         config_ack;
       logic         snapshot_ack;
+      logic         snapshot_cleared;
       logic [255:0] snapshot_singles;
       logic [255:0] snapshot_late;
       logic [255:0] snapshot_carried;
@@ -143,6 +144,7 @@ module tb_ring_node;
         .config_ack                (config_ack),
         .snapshot_req              (snapshot_req[node]),
         .snapshot_ack              (snapshot_ack),
+        .snapshot_cleared          (snapshot_cleared),
         .snapshot_singles          (snapshot_singles),
         .snapshot_late             (snapshot_late),
         .snapshot_carried          (snapshot_carried),
@@ -167,6 +169,7 @@ module tb_ring_node;
         .cfg_credits               (cfg_credits[node]),
         .snapshot_req              (snapshot_req[node]),
         .snapshot_ack              (snapshot_ack),
+        .snapshot_cleared          (snapshot_cleared),
         .singles                   (singles),
         .late                      (late),
         .carried                   (carried),
@@ -433,6 +436,8 @@ module tb_ring_node;
       expect_read(n, 8'h03, 32'h8, "CREDITS default");
       expect_read(n, 8'h04, 32'h0, "SNAPSHOT reads 0");
       expect_read(n, 8'h05, 32'h0, "STATUS idle");
+      expect_read(n, 8'h10, 32'h0, "SINGLES[0] before any snapshot");
+      expect_read(n, 8'h32, 32'h0, "BEATS_OUT before any snapshot");
       expect_config(n, 8'hFF, 16'd0, 4'd8, "defaults");
     end
 
@@ -672,6 +677,34 @@ module tb_ring_node;
     check_snapshot(2, base_next);
     if (base_next !== base) begin
       fail("ring reset changed the snapshot");
+    end
+
+    // rst_n leaves the snapshot registers alone, and every status read gives
+    // 0 from then until a snapshot taken after the reset.
+    begin
+      logic [31:0] held_word;
+      held_word = gen_node[2].snapshot_singles[31:0];
+      @(negedge clk_core);
+      rst_n = 1'b0;
+      repeat (16) @(negedge clk_core);
+      rst_n = 1'b1;
+      wait_ring(3);
+      if (gen_node[2].snapshot_singles[31:0] !== held_word) begin
+        fail("rst_n changed the snapshot registers");
+      end
+      for (int index = 0; index < 35; index++) begin
+        expect_read(2, index < 32 ? 8'h10 + 8'(index) : 8'h30 + 8'(index - 32), 32'h0, "status read after rst_n");
+      end
+      wait_ring(40);
+      expect_read(0, 8'h10, 32'h0, "SINGLES[0] on node 0 after rst_n");
+      expect_read(2, 8'h32, 32'h0, "BEATS_OUT long after rst_n");
+      ring_write(2, 8'h04, 32'h0);
+      wait_snapshot_done(2);
+      check_snapshot(2, base_next);
+      if (base_next >= base) begin
+        fail($sformatf("snapshot after rst_n has base %h, not below %h", base_next, base));
+      end
+      expect_read(0, 8'h10, 32'h0, "SINGLES[0] on node 0 with only node 2 copied");
     end
 
     if (errors == 0) begin

@@ -101,6 +101,8 @@ module tb_egress_pack;
   int          withhold_cycles;
   int          extra_credit_percent;
   int          early_start;             // root items and late writes from the first cycle after rst
+  logic        spare_until_beat;        // a spare credit at every edge up to the first beat
+  int          withheld_beats;          // beats expected when the withheld credits return, or -1
 
   // Root stand-in
   logic [66:0] root_queue[$];
@@ -288,8 +290,13 @@ module tb_egress_pack;
       if (!recorded_open || !recorded_was_open) begin
         model_credits = int'(cfg_credits);
       end else begin
-        model_credits = model_credits + int'(recorded_credit) - int'(out_valid);
+        model_credits = model_credits + int'(recorded_credit);
         if (model_credits > int'(cfg_credits)) model_credits = int'(cfg_credits);
+        model_credits = model_credits - int'(out_valid);
+        if (model_credits != int'(u_egress.credit_count)) begin
+          $display("ERROR cycle %0d: credit count %0d, model %0d", cycle, u_egress.credit_count, model_credits);
+          errors++;
+        end
       end
     end
     recorded_credit = out_credit;
@@ -341,9 +348,20 @@ module tb_egress_pack;
     if (!rst && out_valid) late_at_boundary = out_late && u_egress.frame_waiting;
 
     // Credit return
+    // The spare credits stop at the edge that sends the first beat, which is the last to sample one.
     out_credit <= 1'b0;
-    if (withhold_from >= 0 && beats_seen >= withhold_from && withhold_left > 0) begin
+    if (spare_until_beat) begin
+      if (u_egress.send) begin
+        spare_until_beat = 1'b0;
+      end else begin
+        out_credit <= 1'b1;
+      end
+    end else if (withhold_from >= 0 && beats_seen >= withhold_from && withhold_left > 0) begin
       withhold_left--;
+      if (withhold_left == 0 && withheld_beats >= 0 && beats_seen != withheld_beats) begin
+        $display("ERROR cycle %0d: %0d beats with the credits withheld, expected %0d", cycle, beats_seen, withheld_beats);
+        errors++;
+      end
     end else if (credits_owed > 0) begin
       if (credit_wait > 0) begin
         credit_wait--;
@@ -372,7 +390,7 @@ module tb_egress_pack;
   task automatic run_phase(string name, int frames, int full, int empty, int root_stall,
                            int late, int late_cycles, int credit_delay, int credits,
                            int withhold_after, int withhold_length, int extra,
-                           int early, int abort_cycles);
+                           int early, int abort_cycles, int spare);
     int timeout;
     frames_to_send = frames;
     full_frames = full;
@@ -386,6 +404,8 @@ module tb_egress_pack;
     withhold_left = withhold_length;
     extra_credit_percent = extra;
     early_start = 0;
+    spare_until_beat = spare != 0;
+    withheld_beats = (spare != 0) ? credits : -1;
 
     // Port closes, logic resets, configuration applies, port opens
     port_hold <= 1'b1;
@@ -464,9 +484,10 @@ module tb_egress_pack;
     root_credits = BUFFER_DEPTH;
     frames_generated = 0;
     withhold_from = -1;
+    spare_until_beat = 1'b0;
 
     // Full frames with prompt credits: throughput and first-beat latency
-    run_phase("throughput", 40, 1, 0, 0, 0, 0, 0, 8, -1, 0, 0, 0, 0);
+    run_phase("throughput", 40, 1, 0, 0, 0, 0, 0, 8, -1, 0, 0, 0, 0, 0);
     $display("throughput: %0d events from the first beat of frame 4 to the last beat of frame 35 in %0d core cycles, %0d per 1000",
              throughput_events, throughput_end_edge - throughput_start_edge + 4,
              throughput_events * 1000 / (throughput_end_edge - throughput_start_edge + 4));
@@ -483,19 +504,23 @@ module tb_egress_pack;
     end
 
     // Partial beats, single events, empty frames, root stalls
-    run_phase("packing", 600, 0, 20, 30, 0, 0, 2, 8, -1, 0, 0, 0, 0);
+    run_phase("packing", 600, 0, 20, 30, 0, 0, 2, 8, -1, 0, 0, 0, 0, 0);
     // Late events between frames
-    run_phase("late_between_frames", 300, 0, 10, 20, 20, 6000, 1, 8, -1, 0, 0, 0, 0);
+    run_phase("late_between_frames", 300, 0, 10, 20, 20, 6000, 1, 8, -1, 0, 0, 0, 0, 0);
     // Late events alone, more than the queue holds at once
-    run_phase("late_only", 0, 0, 0, 0, 60, 3000, 0, 4, -1, 0, 0, 0, 0);
+    run_phase("late_only", 0, 0, 0, 0, 60, 3000, 0, 4, -1, 0, 0, 0, 0, 0);
     // Credits held back to zero, then returned, with extra credits from the matcher
-    run_phase("credits_zero", 200, 0, 10, 0, 5, 4000, 3, 3, 20, 400, 30, 0, 0);
-    run_phase("extra_credits", 300, 0, 10, 10, 5, 4000, 4, 5, -1, 0, 30, 0, 0);
-    run_phase("one_credit", 100, 0, 10, 0, 5, 2000, 6, 1, -1, 0, 20, 0, 0);
+    run_phase("credits_zero", 200, 0, 10, 0, 5, 4000, 3, 3, 20, 400, 30, 0, 0, 0);
+    run_phase("extra_credits", 300, 0, 10, 10, 5, 4000, 4, 5, -1, 0, 30, 0, 0, 0);
+    run_phase("one_credit", 100, 0, 10, 0, 5, 2000, 6, 1, -1, 0, 20, 0, 0, 0);
+    // Spare credits up to and at the edge of the first beat, with the count at cfg_credits, then none for
+    // 200 clk_div4 cycles: exactly cfg_credits - 1 more beats
+    run_phase("spare_credit_at_first_beat", 40, 1, 0, 0, 0, 0, 0, 4, 1, 200, 0, 0, 0, 1);
+    run_phase("spare_credit_one_credit", 20, 1, 0, 0, 0, 0, 0, 1, 1, 200, 0, 0, 0, 1);
     // Port held and logic reset in mid-traffic, then items and late writes from the first cycle
     // after rst while the port is still held
-    run_phase("reset_mid_traffic", 300, 0, 10, 10, 20, 6000, 2, 8, -1, 0, 0, 0, 3000);
-    run_phase("first_cycle_after_reset", 200, 0, 10, 10, 20, 3000, 2, 8, -1, 0, 0, 1, 0);
+    run_phase("reset_mid_traffic", 300, 0, 10, 10, 20, 6000, 2, 8, -1, 0, 0, 0, 3000, 0);
+    run_phase("first_cycle_after_reset", 200, 0, 10, 10, 20, 3000, 2, 8, -1, 0, 0, 1, 0, 0);
 
     if (errors == 0) begin
       $display("PASS tb_egress_pack");

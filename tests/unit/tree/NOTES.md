@@ -127,9 +127,9 @@ All decisions are made at clk_div4 edges from the values before the edge.
 
 - The port is open at an edge when `cfg_valid` is high and `port_hold` is low.
 - The credit counter takes `cfg_credits` at every edge where the port is closed and at the first
-  edge where it is open. From the next edge it counts: one up for `out_credit` high at the edge,
-  one down for each beat sent, and never above `cfg_credits` (a credit that would take it above
-  is ignored).
+  edge where it is open. From the next edge it adds one for `out_credit` high at the edge, but
+  never above `cfg_credits`, and then takes one off for a beat sent at that edge. A spare credit
+  at the edge of a beat with the counter at `cfg_credits` therefore leaves it at `cfg_credits - 1`.
 - A beat is sent at an edge where the port is open, was open at the edge before, and the counter
   is not zero. A beat sent at an edge shows as `out_valid` high for the following clk_div4 cycle,
   with `out_data`, `out_keep`, `out_carried`, `out_late` and `out_frame_end`. `out_valid` is
@@ -185,7 +185,7 @@ PASS and no ERROR or FAIL.
 |---|---|---|
 | `tb_bitonic_sorter` | Verilator, widths 8, 4, 5 | random chunks, masks and start keys near the key wrap, equal keys, carried keys; order, contents, count, stream, carried bits, latency of exactly 4 |
 | `tb_merge_tree` | Verilator, widths 4 to 8 | sorter and tree with a frame-control stand-in (two credits) and an egress-buffer stand-in; full frames back to back with no bubble at the root; latency from leaf 7 to the root; random counts with empty leaves, all-empty frames, equal keys, gaps between frames and stalls of the consumer; each frame's order, contents, `last` flags, empty tokens, `frame_done` pulses and credit use |
-| `tb_egress_pack` | Verilator | egress and late queue with a root stand-in and a matcher model on a gated clk_div4; throughput with full frames; first-beat latency; partial beats, single-event and empty frames, `keep`, `carried`, `frame_end`, zero lanes; late beats between frames, one at a boundary, none inside a frame, late events in order; credits held at zero, extra credits, one credit; exact credit counter model; `port_hold` in mid-traffic and reset; items and late writes from the first cycle after reset; `out_phase`; `beats_out` |
+| `tb_egress_pack` | Verilator | egress and late queue with a root stand-in and a matcher model on a gated clk_div4; throughput with full frames; first-beat latency; partial beats, single-event and empty frames, `keep`, `carried`, `frame_end`, zero lanes; late beats between frames, one at a boundary, none inside a frame, late events in order; credits held at zero, extra credits, one credit; spare credits up to and at the first beat's edge with 4 credits and with 1, then exactly 3 and 0 more beats; credit counter against its model at every clk_div4 edge; `port_hold` in mid-traffic and reset; items and late writes from the first cycle after reset; `out_phase`; `beats_out` |
 | `tb_tree_egress` | Verilator, widths 8, 4 | sorter, tree, egress and late queue: `egress_events_per_kcycle` over frames 4 to 35 with full frames, leaf 7 to `out_valid` latency, random frames with late events |
 | `tb_four_state` | Icarus | the same chain in four-state simulation: no unknown control output from the fourth edge of reset on, with unknown data in invalid sorter lanes; frames in order |
 
