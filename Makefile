@@ -67,7 +67,7 @@ worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_TIMING) $(WORST_PATHS)
 
 # CONTINUOUS INTEGRATION
-ci: check-function legalize check-floorplan check-early $(HANDOFF_CHECKS)
+ci: check-function unit legalize check-floorplan check-early $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -286,8 +286,10 @@ foreach {side lanes} {west {0 1 2 3} east {4 5 6 7}} {
 # GLOBAL PLACEMENT
 # Routability-driven, at the density of the plain placement, from the seed positions. With the leaf buffers mapped
 # on their own, the placer diverged near an overflow of 0.15, where the HPWL rose by 20% in ten iterations
-# (GPL-0307), at the stock step limit and at 1.03. It stops at 0.15, and detailed placement legalizes the rest.
-global_placement -density 0.60 -routability_driven -max_phi_coef 1.03 -overflow 0.15 -skip_initial_place
+# (GPL-0307), at the stock step limit and at 1.03. On run U's netlist it diverged at 1.03 once the overflow had
+# reached 0.198, and at 1.02 it had not passed 0.39 after 3,500 iterations. It stops at 0.20, and detailed
+# placement legalizes the rest.
+global_placement -density 0.60 -routability_driven -max_phi_coef 1.03 -overflow 0.20 -skip_initial_place
 foreach {group region} $fences {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
