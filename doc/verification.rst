@@ -330,7 +330,10 @@ survivors (the marker flag in lanes 3 and 4). With run enable_traffic added, on 
 2114117, it gives the same figures and the same four survivors. With the write granted one cycle before its
 close added to run latency and the ENABLE order check added to run enable_traffic, on the RTL of commit
 e83dd19, ``signoff run --only lock,design,bench,mutants,coverage`` again catches 28 of 30 mutants and 18 of
-20 control mutants, with the same four survivors, and coverage passes.
+20 control mutants, with the same four survivors, and coverage passes. On the RTL of commit 2765280 with
+the bench of commit 3bc111b it gives the same: 28 of 30 and 18 of 20 caught (one more control mutant
+proved equivalent), the same four survivors, line coverage 99.82% and branch coverage 99.76%, and the
+bench's 16 items pass with 1000 events per thousand cycles and 32 cycles from close to beat.
 
 - The second register of the clock and reset unit's own reset pair stuck at 0. The port hold does not
   change, because the ring bridge clears the captured configuration in the same cycles and the hold

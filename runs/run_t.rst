@@ -155,8 +155,8 @@ touched, as it had three times on run S:
    [INFO FLW-0105] 1081 nets to route again
    [ERROR DRT-1231] Pin u_egress.beat_event\[467\]$_SDFFE_PP0P_/SE does not have access point
 
-The stage then removed every signal wire and started routing the whole block again, which was still running
-when this record was written.
+The stage then removed every signal wire and started routing the whole block again, which was lost
+unfinished with the machine.
 
 Progress
 --------
@@ -164,7 +164,8 @@ Progress
 The first try of run T reached clock tree synthesis and was lost when the machine was replaced. It ran with
 the flow of commit 5c02b22. The second try was stopped once after its clock trees and went on from their
 database with the threshold swaps as the final stage (commit 36c2d25), which changes no earlier stage. Its
-ECO's full routing, threshold swaps and sign-off had not finished when this record was written.
+ECO's full routing, threshold swaps and sign-off were lost unfinished when the machine was replaced again,
+so run T has no sign-off.
 
 Sign-off's gatesim item, run on its own on run T's synthesized netlist, passed 12 of its 13 items; the last
 reads the final database, which did not exist yet.

@@ -311,7 +311,8 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 18,281 um2 synthesized, 20,518 um2 at detailed placement
    * - run T, detailed routing and ECO (Run T)
      - detailed routing at 8 threads with no cap, the flow's extraction, the ECO's repair sessions; the ECO's
-       incremental routing stopped on DRT-1231 after 33 minutes (40.9 GB), and its full routing had started
+       incremental routing stopped on DRT-1231 after 33 minutes (40.9 GB); its full routing was lost
+       unfinished with the machine
      - -110.2 at SS on the flow's extraction (end_terms, 80 ps of clock skew); -39.3 after the ECO's
        sizing, 121 endpoints
      - -32.9; -1.69 after the ECO's sizing
@@ -320,3 +321,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 56,808 router markers in the first iteration, none after the tenth (119 minutes, 42.3 GB); clk_core
        insertion 373.1 ps at SS
      - \-
+   * - run U, the repaired RTL (Run U)
+     - detailed placement; global placement stops at an overflow of 0.20 after diverging at 0.22
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 133,163 cells, 18,065 um2 synthesized

@@ -8,11 +8,11 @@
    * - egress throughput (egress_events_per_kcycle)
      - at least 975
      - 1000
-     - bench run workload, commit bdcb2d0
+     - bench run workload, commit 3bc111b
    * - frame close to first beat (close_to_beat_cycles)
      - at most 32 cycles
      - 32
-     - bench run latency, commit bdcb2d0
+     - bench run latency, commit 3bc111b
    * - outline
      - die at most 38,760 um2, frozen with the RTL (4:1, 52% at the start)
      - core 387.94 x 97.20 um (37,707 um2), die 390.10 x 99.36 um (38,760 um2), 52% at the floorplan,
