@@ -322,10 +322,11 @@ overflow estimate. A dash means the figure does not exist at that stage.
        insertion 373.1 ps at SS
      - \-
    * - run U, the repaired RTL (Run U)
-     - detailed placement; global placement stops at an overflow of 0.20 after diverging at 0.22
+     - hold repair on the global routes, then detailed routing; global placement stops at an overflow of
+       0.20 after diverging at 0.22
+     - -0.3 at detailed placement, -110.4 on the global routes before repair, +4.5 after it
+     - -31.9, 0
+     - -2.0 func at FF after hold repair on the global routes
+     - 0 at global routing
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - 133,163 cells, 18,065 um2 synthesized
+     - 18,065 um2 synthesized, 20,279 um2 at detailed placement, 20,753 um2 after repair
