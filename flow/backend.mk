@@ -19,8 +19,8 @@ $(eval $(call flow_stamp,eco_repair,$(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)
 $(eval $(call flow_stamp,hold_repair,$(FLOW_BUILD)/eco_repair.odb $(FLOW_BUILD)/detail_route.spef \
   flow/hold_repair.tcl flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl \
   $(FLOW_SETTINGS)))
-$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/routing_layers.tcl flow/route_checks.tcl \
-  $(FLOW_SETTINGS)))
+$(eval $(call flow_stamp,eco,$(FLOW_BUILD)/hold_repair.odb flow/eco.tcl flow/access_points_proc.tcl \
+  flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
 $(eval $(call flow_stamp,eco_swap,$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.spef flow/eco_swap.tcl \
   flow/eco_incremental.tcl flow/routing_layers.tcl flow/route_checks.tcl $(FLOW_SETTINGS)))
 # The final views come from the ECO's database with threshold swaps on its own extraction. FINAL_FROM = eco
@@ -60,20 +60,39 @@ $(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
 	  || { rm -f $@; exit 1; }
 
 # ECO ROUTING
-# The full route removes every signal wire and routes the block again (flow/eco.tcl, FULL REROUTE). It is the
-# default because the incremental try, which routes only the nets that the repair sessions changed, stopped on a
-# pin without an access point (DRT-1231) in each of its four runs, 33 minutes in on run T. ECO_ROUTE = incremental
-# tries it first and falls back to the full route on that error.
-ECO_ROUTE ?= full
+# The full route removes every signal wire and routes the block again (flow/eco.tcl, FULL REROUTE), about as long
+# as the detailed routing stage. The incremental try routes only the nets that the repair sessions changed and
+# those of the pins whose access points pin access now puts elsewhere (flow/eco.tcl, ACCESS POINTS), whose
+# points on the routed database it reads from detail_route_access.txt. Should the router still stop on a pin
+# without an access point (DRT-1231), the pin is listed in reports/eco_access_pins.txt and the try repeats with
+# every net of that pin's cell, ECO_ROUTE_TRIES times in all, and the full route follows. ECO_ROUTE = full
+# skips the incremental tries.
+ECO_ROUTE ?= incremental
+ECO_ROUTE_TRIES ?= 3
+$(FLOW_BUILD)/eco.odb: $(if $(filter incremental,$(ECO_ROUTE)),$(FLOW_BUILD)/detail_route_access.txt)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	@mkdir -p $(FLOW_BUILD)/reports
 	case "$(ECO_ROUTE)" in incremental|full) ;; *) echo "ECO_ROUTE must be incremental or full"; exit 1;; esac
-	if test "$(ECO_ROUTE)" = full || ! $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl; then \
-	  test "$(ECO_ROUTE)" = full || grep -q 'DRT-1231' $(FLOW_BUILD)/logs/eco.log || exit 1; \
+	rm -f $@ $(FLOW_BUILD)/reports/eco_access_pins.txt
+	if test "$(ECO_ROUTE)" = incremental; then \
+	  for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	    log=$(FLOW_BUILD)/logs/eco_$$try.log; \
+	    $(OPENROAD_STAGE) -log $$log flow/eco.tcl && break; \
+	    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	    test -n "$$pin" || exit 1; \
+	    echo "$$pin" >> $(FLOW_BUILD)/reports/eco_access_pins.txt; \
+	  done; \
+	fi; \
+	if ! test -f $@; then \
 	  ECO_REROUTE_ALL=1 $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_full.log flow/eco.tcl || exit 1; \
 	fi
 	FLOW_MODE=shift FLOW_DATABASE=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/eco_shift.log flow/check_mode.tcl \
 	  || { rm -f $@; exit 1; }
+
+# Pin access on the routed database, for the incremental try.
+$(FLOW_BUILD)/detail_route_access.txt: $(FLOW_BUILD)/detail_route.odb flow/access_points.tcl flow/access_points_proc.tcl
+	FLOW_DATABASE=$< FLOW_ACCESS_POINTS=$@ $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/detail_route_access.log \
+	  flow/access_points.tcl
 
 # THRESHOLD SWAPS
 # One session chooses the swaps on the ECO's extraction, and a second applies them to the routed database.
