@@ -54,7 +54,7 @@ $(FLOW_BUILD)/route_hold.odb: $(FLOW_BUILD)/route_hold.inputs
 # One session a mode, since each mode's constraints define clk_core's port differently. The shift session adds its
 # repairs to the func session's database.
 $(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
-	rm -f $@
+	rm -f $@ $(FLOW_BUILD)/reports/eco_access_pins.txt
 	FLOW_MODE=func $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/hold_repair_func.log flow/hold_repair.tcl
 	FLOW_MODE=shift $(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/hold_repair_shift.log flow/hold_repair.tcl \
 	  || { rm -f $@; exit 1; }
@@ -65,15 +65,17 @@ $(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
 # those of the pins whose access points pin access now puts elsewhere (flow/eco.tcl, ACCESS POINTS), whose
 # points on the routed database it reads from detail_route_access.txt. Should the router still stop on a pin
 # without an access point (DRT-1231), the pin is listed in reports/eco_access_pins.txt and the try repeats with
-# every net of that pin's cell, ECO_ROUTE_TRIES times in all, and the full route follows. ECO_ROUTE = full
-# skips the incremental tries.
+# every net of that pin's cell, ECO_ROUTE_TRIES times in all, and the full route follows. The list holds for the
+# hold repair's database that it was found on, so a stage that is started again begins with the pins found
+# before, and a new hold repair clears it. A try that stops cost about half an hour on run U, whose detailed
+# routing, which the full route repeats, took four hours. ECO_ROUTE = full skips the incremental tries.
 ECO_ROUTE ?= incremental
-ECO_ROUTE_TRIES ?= 3
+ECO_ROUTE_TRIES ?= 6
 $(FLOW_BUILD)/eco.odb: $(if $(filter incremental,$(ECO_ROUTE)),$(FLOW_BUILD)/detail_route_access.txt)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	@mkdir -p $(FLOW_BUILD)/reports
 	case "$(ECO_ROUTE)" in incremental|full) ;; *) echo "ECO_ROUTE must be incremental or full"; exit 1;; esac
-	rm -f $@ $(FLOW_BUILD)/reports/eco_access_pins.txt
+	rm -f $@
 	if test "$(ECO_ROUTE)" = incremental; then \
 	  for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
 	    log=$(FLOW_BUILD)/logs/eco_$$try.log; \

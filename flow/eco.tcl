@@ -20,6 +20,8 @@ close $nets_file
 # pins whose points differ lose their wires too. The points stored in the database itself can't serve, since they
 # date from global routing, before the hold repair on the global routes moved cells. The pins that an earlier try
 # stopped on (reports/eco_access_pins.txt, written by the back-end make file) give every net of their cells too.
+# On run U's first try, pin access gave other points to 172 pins, all on nets that repair had changed, and the
+# router still stopped at the scan enable of an untouched flop, so the list of stops is what carries the tries.
 source flow/access_points_proc.tcl
 
 proc add_net {net} {

@@ -8,8 +8,10 @@ synthesis with run T's flow and three changes, at 8 threads:
 
 - Repair on the global routes aims at 40 ps of setup margin, since the routed wires took 38 ps of setup
   from the repaired global routes on run S and 109 ps on run T.
-- The ECO routes the whole block again at once. Its incremental try had stopped on DRT-1231 at a pin of an
-  untouched net in each of its four runs, after 33 minutes on run T.
+- The ECO was to route the whole block again at once, since its incremental try had stopped on DRT-1231 at
+  a pin of an untouched net in each of its four runs, after 33 minutes on run T. Since detailed routing
+  alone took four hours on this run, the ECO's routing runs with the flow of commit 501d7a4 instead (ECO
+  routing, below); the stages before it are the same at both commits.
 - Global placement stops at an overflow of 0.20 (below).
 
 Synthesis
@@ -67,13 +69,87 @@ Shift at SS needed nothing (+10.8 ps) and shift at FF took 154 buffers (+10.0 ps
 Sign-off's gatesim check, run on its own on run U's synthesized netlist, passed 12 of its 13 items; the
 last reads the final database.
 
+Detailed routing
+----------------
+
+The first detailed routing was lost unfinished when its session ended, after about three hours and seven
+iterations (125 markers). It ran again from the saved hold repair database with the same flow, and the
+router gave the same marker counts in the iterations that both reached. It ended with no marker and no
+antenna violation after 15 iterations, in 15,101 s for the stage (240 minutes of routing, peak
+42.0 GB at 8 threads), with 1,075,919 um of wire and 1,652,424 vias (run S: no marker after ten
+iterations and 105 minutes). Its second iteration ran 62 minutes against the first try's 51, while a
+probe of pin access shared the machine for 20 minutes:
+
+.. code-block:: text
+
+   iteration  0       1       2      3      4     5     6     7     8     9    10    11    12    13    14
+   markers    57,366  11,996  9,447  1,292  564   279   180   123   110   75   44    44    2     2     0
+   minutes    51.5    62.1    43.8   21.4   5.0   3.0   3.6   2.9   3.3   4.8  12.2  7.8   14.4  1.0   3.5
+
+Iterations 0 to 3 took three hours. From the tenth on, the few windows with markers ran on about one
+thread each, up to 14 minutes an iteration.
+
+ECO repair on the routed wires
+------------------------------
+
+Extraction took 286 s. On the extracted wires at SS, before the ECO's repair, setup read -60.8 ps (TNS
+-1.379 ns) and hold +23.2 ps, with 12 pins over the slew limit (up to 350.9 ps on ``_225640_/A1``) and no
+capacitance violation (run T: -110.2 ps). The ECO gave the two latest trees faster delay buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0114] tree clock_registers_south_3: latest pin 352.4 ps, delay buffer clock_route_delay_54
+                   from BUFx2_ASAP7_75t_L to BUFx4f_ASAP7_75t_SL, now 340.8 ps
+   [INFO FLW-0114] tree clock_registers_north_4: latest pin 349.4 ps, delay buffer clock_route_delay_60
+                   from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, now 339.3 ps
+
+Setup repair then found 54 endpoints failing, down to -53.6 ps at ``u_frame_control.grid_floor[14]``,
+and ended at +0.96 ps with none failing in its own view, after resizing 30 cells (9 up, 21 threshold
+swaps) and swapping pins on 9. It found no hold violation at SS. The slew pass sized up three drivers,
+and 65 nets lost their wires for the ECO's routing. The stage took 413 s (peak 5.1 GB).
+
+Hold repair at FF on the same extraction found 32 endpoints failing in func, down to -12.2 ps (TNS
+-56.1 ps), and added 32 buffers, to +5.0 ps in its view; shift read +5.0 ps and needed none. With the
+setup repair's nets, 303 nets lost their wires for the ECO's routing. The two sessions took 377 s and
+381 s.
+
+ECO routing
+-----------
+
+The ECO's routing now tries to route only the changed nets first (flow/eco.tcl, ACCESS POINTS). Pin
+access on the routed database is written to ``detail_route_access.txt`` (505,572 pins, 15 minutes at 6
+threads beside the ECO repair), and the ECO's session computes pin access on its own database and
+routes again the nets of every pin whose preferred access points differ, besides the repaired nets. A pin
+on which the router still stops (DRT-1231) gives every net of its cell to the next try, before the whole
+block is routed again (after three tries at commit 501d7a4, six now).
+
+The first try found 172 pins whose preferred access points differ, all on nets that repair had changed,
+so it routed the 303 repaired nets. After the router's own pin access and 7 minutes of its first
+iteration it stopped on a pin of an untouched net, 30 minutes into the session:
+
+.. code-block:: text
+
+   [INFO FLW-0179] 172 pins with other access points, 0 pins of earlier stops; 303 nets from repair, 303 in all
+   [ERROR DRT-1231] Pin u_ring_bridge.snapshot_dropped\[165\]$_DFFE_PP_/SE does not have access point
+
+The comparison of access points therefore does not find such pins on this database. The make file now
+keeps the list of stops for the hold repair's database that it was found on, so that the stage, started
+again, begins with the pins found before, and allows six tries.
+
 Progress
 --------
 
-Detailed routing started at 8 threads after 1 hour 55 minutes of flow from synthesis, counted from the
-restart after the placement change, and was still running when this record was written.
+The second try started with the first pin's cell and was running when this record was written; it will
+be lost with the session, and the stage starts again from the hold repair's database with the list of
+stops.
 
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on run U.
+- Sign-off has not run on run U. The ECO's routing, threshold swaps, final views and corner reports have
+  not run to an end.
+- The ECO's setup and hold figures above are the repair's own view on the extraction before the ECO's
+  routing, not a timing of new routes.
+- The stages up to the ECO's repair ran in a checkout of commit cfbd855 and the access points and ECO
+  routing in one of commit 501d7a4; the two commits differ only in the ECO's routing files, documents and
+  records.

@@ -330,3 +330,14 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 0 at global routing
      - \-
      - 18,065 um2 synthesized, 20,279 um2 at detailed placement, 20,753 um2 after repair
+   * - run U, detailed routing and ECO (Run U)
+     - detailed routing at 8 threads with no cap, started again after the first try was lost with its
+       session; the flow's extraction, the ECO's repair sessions; the ECO's routing of the changed nets and
+       of the pins whose access points moved
+     - -60.8 at SS on the flow's extraction; +1.0 in the ECO's sizing view, 30 cells resized
+     - -1.38; 0 in the ECO's sizing view
+     - -12.2 func at FF on the extraction, +5.0 after the ECO's 32 hold buffers
+     - \-
+     - 57,366 router markers in the first iteration, none after the fifteenth (240 minutes, 42.0 GB); 12 pins
+       over the slew limit at SS on the extraction
+     - \-
