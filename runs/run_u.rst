@@ -139,9 +139,10 @@ again, begins with the pins found before, and allows six tries.
 Progress
 --------
 
-The second try started with the first pin's cell and was running when this record was written; it will
-be lost with the session, and the stage starts again from the hold repair's database with the list of
-stops.
+The second try routed 308 nets, the repaired ones and those of the first pin's cell. It passed the
+point of the first stop and had reached 30% of its first iteration with 562 markers and no stop when
+this record was written; it ends with the session, and the stage starts again from the hold repair's
+database with the list of stops.
 
 Not run or not checked
 ----------------------
