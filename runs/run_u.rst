@@ -140,17 +140,46 @@ Progress
 --------
 
 The second try routed 308 nets, the repaired ones and those of the first pin's cell. It passed the
-point of the first stop and had reached 30% of its first iteration with 562 markers and no stop when
-this record was written; it ends with the session, and the stage starts again from the hold repair's
-database with the list of stops.
+point of the first stop and had reached 30% of its first iteration with 562 markers and no stop when its
+session ended, and it ended with it.
+
+Built again
+-----------
+
+The machine was then replaced, and every database of run U was lost with it. Run U was built again from
+synthesis with the flow of commit 0b23bbd, at 8 threads, on the new machine. Every figure read so far repeats
+the first build's: 18,065 um2 synthesized, setup at SS -110.4 ps on the global routes before repair and +4.48
+ps after it with no gcell overflowed, and the router's marker counts (below). The stage times differ with the
+machine:
+
+.. code-block:: text
+
+   stage                       first build    built again
+   detailed placement          n/r            1,053 s
+   clock trees                 821 s          736 s
+   global routing              1,177 s        1,326 s
+   repair on the global routes 625 s          772 s
+   hold repair, func at FF     n/r            318 s
+   router's first iteration    51.5 min       57.5 min
+
+(n/r: not recorded for the first build.)
+
+The router's marker counts after its first three iterations, 57,366, 11,996 and 9,447, equal the first
+build's; its first two iterations took 57.5 and 61.5 minutes (first build 51.5 and 62.1). The stages before it
+took two hours, so the router, past its third iteration after three hours, could not end in the same session
+and ended with it. The stage starts again from the saved database of hold repair on the global routes.
 
 Not run or not checked
 ----------------------
 
 - Sign-off has not run on run U. The ECO's routing, threshold swaps, final views and corner reports have
   not run to an end.
+- The counts of overflowed gcells after the incremental global routes (FLW-0094 and FLW-0097) and the
+  detailed routing stage's check of them read the global router's congestion report, which the router
+  writes only when a gcell overflows, so a missing report counts as none. The incremental routes print no
+  overflow figure of their own in the logs, so no second reading stands beside it.
 - The ECO's setup and hold figures above are the repair's own view on the extraction before the ECO's
   routing, not a timing of new routes.
-- The stages up to the ECO's repair ran in a checkout of commit cfbd855 and the access points and ECO
-  routing in one of commit 501d7a4; the two commits differ only in the ECO's routing files, documents and
-  records.
+- In the first build, the stages up to the ECO's repair ran in a checkout of commit cfbd855 and the access
+  points and ECO routing in one of commit 501d7a4; the two commits differ only in the ECO's routing files,
+  documents and records.
