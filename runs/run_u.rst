@@ -149,8 +149,8 @@ Built again
 The machine was then replaced, and every database of run U was lost with it. Run U was built again from
 synthesis with the flow of commit 0b23bbd, at 8 threads, on the new machine. Every figure read so far repeats
 the first build's: 18,065 um2 synthesized, setup at SS -110.4 ps on the global routes before repair and +4.48
-ps after it with no gcell overflowed, and the router's marker counts (below). The stage times differ with the
-machine:
+ps after it with no gcell overflowed, and the router's marker counts through its tenth iteration (below). The
+stage times differ with the machine:
 
 .. code-block:: text
 
@@ -164,10 +164,12 @@ machine:
 
 (n/r: not recorded for the first build.)
 
-The router's marker counts after its first three iterations, 57,366, 11,996 and 9,447, equal the first
-build's; its first two iterations took 57.5 and 61.5 minutes (first build 51.5 and 62.1). The stages before it
-took two hours, so the router, past its third iteration after three hours, could not end in the same session
-and ended with it. The stage starts again from the saved database of hold repair on the global routes.
+The router's marker counts after each of its first ten iterations (57,366, 11,996, 9,447, 1,292, 564, 279,
+180, 123, 110 and 75) equal the first build's. Its first nine iterations took 57.5, 61.5, 41.4, 23.0, 5.3,
+3.0, 2.8, 2.5 and 3.2 minutes (first build 51.5, 62.1, 43.8, 21.4, 5.0, 3.0, 3.6, 2.9 and 3.3). The stages
+before it took two hours, and the first build's last five iterations took 39 minutes more, so the router could
+not end inside the session and ended with it, nearly four hours in. The stage starts again from the
+saved database of hold repair on the global routes.
 
 Not run or not checked
 ----------------------
