@@ -2952,6 +2952,56 @@ module helston_smt_tb;
       end
       drain();
       check_counters();
+
+      // rst_n inside a frame, then a late single before any frame beat. The egress stops at zero credits
+      // after the frame's first beats, and rst_n falls there. After the reset no frame has events, so no
+      // frame beat waits and the late beat goes as soon as the stager holds the single (Helston-SMT
+      // interface, Late beat rules, 3); rule 1 applies only to a frame beat sent since the reset.
+      begin
+        int stream;
+        int late_id;
+        int waited;
+        ring_write(REG_CREDITS, 4);
+        core_reset(16);
+        wait_open();
+        credit_mode = 1;
+        start_grid($urandom(), 0);
+        push_full_frames(0, 1);
+        push_markers(2);
+        expect_outstanding(4);
+        if (!frame_open) begin
+          fail("bench: the egress did not stop inside a frame before rst_n");
+        end
+        core_reset(16);
+        credit_mode = 0;
+        wait_open();
+        start_grid($urandom(), 0);
+        push_markers(2);
+        stream = $urandom_range(7);
+        while (!model.enable[stream]) begin
+          stream = (stream + 1) % 8;
+        end
+        late_id = next_id;
+        push_single(stream, frame_length / 2);
+        wait_offers_idle();
+        waited = 0;
+        while (!model.singles[late_id].seen && waited < 200) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (model.singles[late_id].fate != FATE_LATE) begin
+          fail("bench: the single for frame 0 behind its stream's watermark was not late");
+        end
+        if (!model.singles[late_id].seen) begin
+          fail("a late single with no frame beat waiting did not leave within 200 cycles after rst_n fell inside a frame");
+        end else begin
+          note($sformatf("after rst_n inside a frame, a late single left %0d cycles after ingress took it", waited));
+        end
+        push_traffic(3, 6, 8'h00);
+        push_markers(9);
+        drain();
+        check_counters();
+      end
     endtask
 
     // RING RESET
