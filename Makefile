@@ -11,7 +11,7 @@ all: ci
 
 # FUNCTION
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,faults -j 8 --out build/signoff/function
 
 # UNIT BENCHES
 unit:

@@ -105,7 +105,9 @@ reset_core      rst_n of every length modulo 4 at and near the minimum, asserted
                 or more after the logic reset, also after traffic, until the next
                 snapshot; rst_n in each of 100 core cycles after a configuration
                 write, every third one with another stream disabled through the start
-                step
+                step; rst_n inside a frame, with the egress stopped at zero credits
+                after the frame's first beats, then a late single before any frame
+                beat, which must leave within 200 core cycles of its transfer
 reset_ring      ring_rst_n alone in mid-traffic with an access in the first cycle after      R6
                 it, in each ring cycle of a configuration write and of a snapshot, both
                 resets together at their minimum lengths from mid-traffic
@@ -346,6 +348,25 @@ bench's 16 items pass with 1000 events per thousand cycles and 32 cycles from cl
   sends 40 late singles from every stream at once, which the late queue takes one every second cycle.
   The mutant overwrites queue entries, so stream 0's late singles leave out of order at every seed.
 
+Planted faults
+--------------
+
+The sign-off's faults check plants each fault that ``signoff/helston_smt.toml`` lists in a copy of the
+project and needs the named run to go from pass to fail. The one listed fault is the egress frame flag
+(``in_frame``) without its reset, which lies outside the mutant draw. The flag says that a frame's beats
+have begun and not ended. Without its reset, a reset that falls inside a frame leaves it set, so after the
+reset rule 1 of the late beat rules (only the frame's next beat may go) holds back every late beat until a
+frame ends (Helston-SMT interface, Late beat rules). The flag matters only while the stager holds a late
+single before the first frame beat after a reset, so only a reset inside a frame followed by such a late
+single shows it at the ports. The last step of run reset_core does that, with no frame waiting.
+
+On the RTL of commit 2765280, built as the bench check builds it, run reset_core passes at seed 1 and, from
+random register states, at seeds 2 to 7, and the late single leaves 20 to 22 core cycles after ingress took
+it. On a copy with the reset line removed every earlier step of the run passes, and the last step fails at
+each of those seeds with ``BENCH FAIL reset_core: a late single with no frame beat waiting did not leave
+within 200 cycles after rst_n fell inside a frame``. ``signoff run --only faults`` passes its one item in
+102 s; the fault's patch is ``tests/cases/egress_in_frame_reset.patch``.
+
 Gate-level runs
 ---------------
 
@@ -531,7 +552,8 @@ Not covered
 
 - The exact choice between a late beat and a waiting frame at a frame boundary (Helston-SMT interface,
   Late beat rules). The bench checks that a late beat never falls inside a frame and that late beats leave
-  four at a time while the queue drains, but not the turn taken at each boundary.
+  four at a time while the queue drains, but not the turn taken at each boundary. Run reset_core checks
+  only that a late beat leaves at once with no frame waiting after a reset inside a frame.
 - ENABLE changes during the start step with transfers offered while the change is on its way. Run
   enable_traffic covers such transfers in traffic only.
 - The lane's second ENABLE register. With the lanes on frame control's register a lane that takes

@@ -168,8 +168,8 @@ The router's marker counts after each of its first ten iterations (57,366, 11,99
 180, 123, 110 and 75) equal the first build's. Its first nine iterations took 57.5, 61.5, 41.4, 23.0, 5.3,
 3.0, 2.8, 2.5 and 3.2 minutes (first build 51.5, 62.1, 43.8, 21.4, 5.0, 3.0, 3.6, 2.9 and 3.3). The stages
 before it took two hours, and the first build's last five iterations took 39 minutes more, so the router could
-not end inside the session and ended with it, nearly four hours in. The stage starts again from the
-saved database of hold repair on the global routes.
+not end inside the session and ended with it, nearly four hours in. The build's databases were lost with
+the machine, so run U starts again from synthesis.
 
 Not run or not checked
 ----------------------

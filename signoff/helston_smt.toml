@@ -83,3 +83,10 @@ scheme = "other"
 from = ["u_ring_node.*"]
 to = ["scan_out"]
 reason = "the last flop of the ring clock's scan chain drives its scan_out, which is used only in shift mode, where clk_core drives the ring registers; the scan stitch picks that flop by position (ring_out_data[5] on run Q, ring_out_data[2] on run S)"
+
+# FAULTS
+# A one-line fault that the mutant draw does not reach: the egress frame flag without its reset. Only a reset
+# inside a frame, followed by a late single before any frame beat, shows it at the ports.
+[[fault]]
+patch = "tests/cases/egress_in_frame_reset.patch"
+fails = "bench:run/test=reset_core"
