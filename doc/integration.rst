@@ -11,7 +11,8 @@ specification (Helston-SMT specification).
 
 The block is not signed off. It will be once a full sign-off run ends in SIGNOFF PASS. The misses that are
 still open are listed under Open items below. The views described here were last built from run S's ECO
-database, and come from a signed-off database once there is one.
+database, which holds two faults of the RTL that the frozen RTL mends (Open items). They come from a
+signed-off database once there is one.
 
 Chunk width
 -----------
@@ -279,5 +280,14 @@ corner and clk_core's insertion limit. Its misses stand in the sign-off's pendin
 - setup at SS in functional mode, 45.4 ps on the sorter's compare,
 - slew on one net after lane 7's head_bank[3], and one pin 0.14 fF over its capacitance limit.
 
-The views are built from that database by ``make views``. No script of the project checks the abstract in a
-top floorplan, the timing models in a top timing run, or the multicycles that such a run needs.
+Run S was built from the RTL before commit 70f0529, so its views hold two faults at the ports that the
+frozen RTL (commit 2765280) mends:
+
+- A credit returned on out_credit while none is outstanding is kept when a beat leaves at the same clk_div4
+  edge, so the matcher can be sent one beat more than it has credits for (Helston-SMT interface, Credits).
+- A status read on the ring that meets rst_n can return a mix of the last snapshot and 0 (Helston-SMT
+  interface, Where requests meet).
+
+Run U lays out the frozen RTL and has no final database yet (runs, Run U). The views last built by ``make
+views`` came from run S's database. No script of the project checks the abstract in a top floorplan, the
+timing models in a top timing run, or the multicycles that such a run needs.

@@ -169,13 +169,38 @@ The router's marker counts after each of its first ten iterations (57,366, 11,99
 3.0, 2.8, 2.5 and 3.2 minutes (first build 51.5, 62.1, 43.8, 21.4, 5.0, 3.0, 3.6, 2.9 and 3.3). The stages
 before it took two hours, and the first build's last five iterations took 39 minutes more, so the router could
 not end inside the session and ended with it, nearly four hours in. The build's databases were lost with
-the machine, so run U starts again from synthesis.
+the machine.
+
+Third build
+-----------
+
+Run U was built a third time from synthesis, with the flow of commit 0b23bbd (unchanged at commit 99f4b39),
+at 8 threads. Synthesis gave 18,065 um2 again, detailed placement read -0.28 ps of setup (TNS -0.51 ps) and
++21.11 ps of hold with 20,279 um2 of cells, repair on the global routes left +4.48 ps with no gcell
+overflowed, and hold repair in func at FF read -1.96 ps after the incremental routes, as in both builds
+before. The stages before detailed routing took 99 minutes (synthesis 7 minutes).
+
+Detailed routing ended with no marker and no antenna violation after 15 iterations, with 1,075,919 um of
+wire and 1,652,424 vias, the first build's figures. Every iteration's marker count equals the first
+build's. The stage took 13,004 s (204.7 minutes of routing, peak 42.0 GB), against 15,101 s:
+
+.. code-block:: text
+
+   iteration  0       1       2      3      4     5     6     7     8     9    10    11    12    13    14
+   markers    57,366  11,996  9,447  1,292  564   279   180   123   110   75   44    44    2     2     0
+   minutes    46.5    51.4    36.4   21.7   4.5   2.7   2.9   2.4   2.3   3.5  9.5   5.3   11.9  0.9   2.7
+
+The design area after routing is 20,871 um2 (55%). The stages after it (extraction, the ECO's repair and
+routing, the threshold swaps, the final database and sign-off) run from this database in the same make call.
+The ECO's list of stop pins was seeded with the first build's stop (``snapshot_dropped[165]``, scan enable),
+which the make file would otherwise find in its first try.
 
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on run U. The ECO's routing, threshold swaps, final views and corner reports have
-  not run to an end.
+- Sign-off has not run on run U. At the time of this record the third build had finished detailed
+  routing, and its extraction had started. The ECO's repair and routing, threshold swaps, final views and
+  corner reports have not run to an end on any build.
 - The counts of overflowed gcells after the incremental global routes (FLW-0094 and FLW-0097) and the
   detailed routing stage's check of them read the global router's congestion report, which the router
   writes only when a gcell overflows, so a missing report counts as none. The incremental routes print no
