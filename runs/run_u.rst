@@ -190,7 +190,10 @@ build's. The stage took 13,004 s (204.7 minutes of routing, peak 42.0 GB), again
    markers    57,366  11,996  9,447  1,292  564   279   180   123   110   75   44    44    2     2     0
    minutes    46.5    51.4    36.4   21.7   4.5   2.7   2.9   2.4   2.3   3.5  9.5   5.3   11.9  0.9   2.7
 
-The design area after routing is 20,871 um2 (55%). The stages after it (extraction, the ECO's repair and
+The design area after routing is 20,871 um2 (55%). Extraction took 256 s. The ECO's repair (446 s) read
+the first build's figures on it again: setup at SS -60.8 ps (TNS -1.379 ns) and hold +23.2 ps with 12 pins
+over the slew limit, the same faster delay buffers on the two latest trees, 54 endpoints failing, 30 cells
+resized and 65 nets to route again. Pin access on the routed database took 686 s. The stages after it (extraction, the ECO's repair and
 routing, the threshold swaps, the final database and sign-off) run from this database in the same make call.
 The ECO's list of stop pins was seeded with the first build's stop (``snapshot_dropped[165]``, scan enable),
 which the make file would otherwise find in its first try.
@@ -199,7 +202,7 @@ Not run or not checked
 ----------------------
 
 - Sign-off has not run on run U. At the time of this record the third build had finished detailed
-  routing, and its extraction had started. The ECO's repair and routing, threshold swaps, final views and
+  routing and the ECO's setup repair, and its hold repair was running. The ECO's repair and routing, threshold swaps, final views and
   corner reports have not run to an end on any build.
 - The counts of overflowed gcells after the incremental global routes (FLW-0094 and FLW-0097) and the
   detailed routing stage's check of them read the global router's congestion report, which the router
