@@ -202,8 +202,8 @@ Not run or not checked
 ----------------------
 
 - Sign-off has not run on run U. At the time of this record the third build had finished detailed
-  routing and the ECO's setup repair, and its hold repair was running. The ECO's repair and routing, threshold swaps, final views and
-  corner reports have not run to an end on any build.
+  routing and the ECO's setup repair, and its hold repair was running. The ECO's routing, threshold swaps,
+  final views and corner reports have not run to an end on any build.
 - The counts of overflowed gcells after the incremental global routes (FLW-0094 and FLW-0097) and the
   detailed routing stage's check of them read the global router's congestion report, which the router
   writes only when a gcell overflows, so a missing report counts as none. The incremental routes print no
