@@ -41,8 +41,11 @@ flow-always:
 .PHONY: synth
 synth: $(FLOW_BUILD)/1_synth.v
 
+# The two steps are separate calls, since ORFS's do- targets name no prerequisite: under make -j they would run side
+# by side, and the second would start before the first has written its RTLIL.
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.inputs
-	$(ORFS_MAKE) do-yosys-canonicalize do-yosys
+	$(ORFS_MAKE) do-yosys-canonicalize
+	$(ORFS_MAKE) do-yosys
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # OWN STAGES
