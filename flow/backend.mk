@@ -65,10 +65,12 @@ $(FLOW_BUILD)/hold_repair.odb: $(FLOW_BUILD)/hold_repair.inputs
 # those of the pins whose access points pin access now puts elsewhere (flow/eco.tcl, ACCESS POINTS), whose
 # points on the routed database it reads from detail_route_access.txt. Should the router still stop on a pin
 # without an access point (DRT-1231), the pin is listed in reports/eco_access_pins.txt and the try repeats with
-# every net of that pin's cell, ECO_ROUTE_TRIES times in all, and the full route follows. The list holds for the
+# every net of that pin's cell, ECO_ROUTE_TRIES times in all, and the full route follows. A try that ends in any
+# other way is not repeated, and the full route follows it at once: on run U's fourth build the second try was
+# ended by the kernel for memory (49.0 GB) in the router's first stubborn-tiles iteration. The list holds for the
 # hold repair's database that it was found on, so a stage that is started again begins with the pins found
-# before, and a new hold repair clears it. A try that stops cost about half an hour on run U, whose detailed
-# routing, which the full route repeats, took four hours. ECO_ROUTE = full skips the incremental tries.
+# before, and a new hold repair clears it. On run U's fourth build at 14 threads a try that stopped took 11
+# minutes, and the detailed routing, which the full route repeats, 75. ECO_ROUTE = full skips the incremental tries.
 ECO_ROUTE ?= incremental
 ECO_ROUTE_TRIES ?= 6
 $(FLOW_BUILD)/eco.odb: $(if $(filter incremental,$(ECO_ROUTE)),$(FLOW_BUILD)/detail_route_access.txt)
@@ -81,7 +83,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	    log=$(FLOW_BUILD)/logs/eco_$$try.log; \
 	    $(OPENROAD_STAGE) -log $$log flow/eco.tcl && break; \
 	    pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-	    test -n "$$pin" || exit 1; \
+	    if test -z "$$pin"; then echo "ECO routing try $$try ended without DRT-1231: the full route follows"; break; fi; \
 	    echo "$$pin" >> $(FLOW_BUILD)/reports/eco_access_pins.txt; \
 	  done; \
 	fi; \
