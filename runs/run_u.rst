@@ -198,18 +198,143 @@ routing, the threshold swaps, the final database and sign-off) run from this dat
 The ECO's list of stop pins was seeded with the first build's stop (``snapshot_dropped[165]``, scan enable),
 which the make file would otherwise find in its first try.
 
+Fourth build
+------------
+
+The machine was replaced again, and the third build's databases were lost with it. Run U was built a fourth
+time from synthesis, with the flow of commit 0b23bbd (flow files unchanged at commit 2fbfc36 but for the two
+make changes below). Synthesis and the stages before detailed routing ran at 8 threads, and detailed routing
+and every stage after it at 14, since the router holds the workers of a whole checkerboard colour at once, so
+that its memory follows the die and not the thread count. Every figure up to the ECO's hold repair equals the
+first build's, the router's marker count at each iteration too:
+
+.. code-block:: text
+
+   iteration  0       1       2      3      4     5     6     7     8     9    10    11    12    13    14
+   markers    57,366  11,996  9,447  1,292  564   279   180   123   110   75   44    44    2     2     0
+   minutes    12.3    14.6    11.3   6.2    2.4   1.5   1.7   1.4   1.6   2.5  7.3   4.0   6.0   0.7   1.4
+
+The router's peak was 42.2 GB at 14 threads (42.0 GB at 8), and its memory rose and fell with each colour of
+each iteration. The later iterations, with few windows each, also ran faster than on the earlier machines, so
+the gain is the machine's as much as the threads'. The stage times:
+
+.. code-block:: text
+
+   stage                          threads  time
+   synthesis                      8        under 3 minutes
+   floorplan to detailed placement 8       17 minutes, detailed placement 637 s
+   clock trees                    8        456 s
+   global routing                 8        594 s
+   repair on the global routes    8        314 s
+   hold repair on the global routes 8      502 s (three sessions)
+   detailed routing               14       4,773 s (75.1 minutes of routing)
+   extraction                     14       219 s
+   pin access on the routed wires 14       265 s, beside the ECO's repair
+   ECO repair, setup at SS        14       298 s
+   ECO hold repair at FF          14       238 s func, 223 s shift
+
+Synthesis and the first make call ran under ``make -j2``, which ran ORFS's canonicalize and yosys steps side
+by side, and the second failed for want of the first's RTLIL. The two steps are now separate calls, and make
+-j2 synth gave the same netlist as the plain call.
+
+ECO routing, fourth build
+-------------------------
+
+The ECO's first try, with the first build's stop pin seeded, routed 308 nets and stopped after 11 minutes,
+between 30% and 40% of its first iteration (562 markers), on the scan enable of another flop that no repair
+had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_lane\[4\].u_capture.tail\[0\]\[211\]$_DFFE_PP_/SE does not have access point
+
+The second try routed 313 nets. It passed both stops and went on to 1,683, 214, 182, 97, 83 and 83 markers
+after its first six iterations (7.9, 8.5, 0.6, 0.7, 3.8 and 2.6 minutes); the last two were the router's
+guides-tiles iterations, which moved no marker. In its seventh iteration, the first of the stubborn-tiles
+kind, memory rose with the share of windows done (14.7 GB at 10%, 45.5 GB at 60%), and the kernel ended the
+session at 49.0 GB, 34 minutes in. The make file then stopped, since it repeated only tries that ended on
+DRT-1231. A try that ends in any other way now goes on to the full route at once (``flow/backend.mk``, ECO
+ROUTING).
+
+The detailed routing stage's own stubborn-tiles iterations worked on 44 and 2 markers, and the router's
+resident memory, read every 30 seconds, stayed under 14 GB in them. Whether fewer threads would have lowered the peak was not tried, and neither was the incremental try
+with more memory; the full route, which the make file gives after the tries, ran instead
+(``ECO_ROUTE=full``):
+
+.. code-block:: text
+
+   iteration  0       1       2      3      4     5     6     7     8     9    10    11    12
+   markers    57,364  12,021  9,791  1,496  684   293   190   111   84    37   9     4     0
+   minutes    13.6    15.3    11.6   6.6    2.4   1.9   1.3   1.3   1.5   7.2   4.7   0.4   0.1
+
+It routed the 141,466 signal nets again and ended with no marker after 13 iterations, in 4,314 s for the
+session (peak 42.2 GB), with 1,076,051 um of wire and 1,653,096 vias. The extraction of the new wires took
+169 s.
+
+Threshold swaps, fourth build
+-----------------------------
+
+On the ECO's extraction at SS, setup read -63.9 ps on 19 endpoints (TNS -0.614 ns), against +0.96 ps in the
+ECO's sizing view on the first routing's wires: the full route gave up the routes that the sizing had been
+judged on, as on run S. The worst endpoint is frame control's ``grid_floor[30]``. The swaps stage reached
+-55.2 ps in its own view only by sizing up 6 cells, which need new wires and are left out; it kept 6
+threshold swaps. With those applied, the session that applied them read setup at SS at -63.9 ps still (TNS
+-0.583 ns) and hold at SS at +30.5 ps. These are the flow's figures, before sign-off. Run S's swapped
+database had read -45.4 ps, so this layout's setup is 18.5 ps worse.
+
+Sign-off, fourth build
+----------------------
+
+``make signoff`` on the final database (``FINAL_FROM=eco_swap``, the database from which make builds the
+hand-off views), with the sign-off command at 14 jobs, in both modes at every corner:
+
+By the time this record was written it had judged every item but routing, levels, goals, faults and its
+record. These passed: size, structure, bench, design, coverage, equiv, grid, placement, crossings,
+mutants, gatesim (the bench on the netlist, 24 of 24 items), drc, lvs, power, macros, parasitics, corners,
+rtl, ir, exceptions, constrained, clocks and sdc. Electrical and slack failed:
+
+=========  ===========================================  ============================================
+mode       setup (ps) at SS, TT, FF                     hold (ps) at SS, TT, FF
+=========  ===========================================  ============================================
+func       -63.9 (13 endpoints), +116.2, +211.6         +30.5, +16.1, +2.7
+shift      met at every corner (+5,025.6 at SS)         +21.0, +2.8, -6.4 (12 endpoints)
+=========  ===========================================  ============================================
+
+The three worst paths of each mode, corner and check are in ``runs/run_u_worst_paths.txt`` (``make
+worst-paths`` on this sign-off's timing reports). The worst setup path runs from frame control's
+``lane_enable[6]`` to ``grid_floor[30]``, and its neighbours end at other ``grid_floor`` bits. The hold misses in
+shift at FF are input paths of three cells, from ``in_data[236]`` through its input buffer, an AO21 and an
+AND2 to lane 3's ``buffer_head[44]``, timed against the port budget of the shift mode. The ECO's hold repair
+had read +5.0 ps for shift at FF on the first routing's wires, and the full route replaced those wires.
+Two pins read 320.8 ps against the slew limit of 320 ps at SS in both modes; no pin is over its
+capacitance limit, so the pending row of run S's capacitance miss was removed. IR drop (static, on the
+register files' typical-only power, so an estimate) reads 1.50% on VDD and 1.96% on VSS. The flow's corner
+reports (``make corners``) give clk_core 285.8 to 344.1 ps at SS and 206.7 to 256.5 ps at FF, and a spread
+over the three clocks of 66.8 ps at SS and 54.9 ps at FF (run S 39.2 and 44.4 ps).
+
+Against run S's signed-off ECO database, setup at SS is 18.5 ps worse (-63.9 ps against -45.4 ps) on fewer
+endpoints (13 against 227), the slew miss is smaller (2 pins at 320.8 ps against 9 up to 505.4 ps), the
+capacitance miss is gone, and hold at FF in shift is a new miss.
+
 Not run or not checked
 ----------------------
 
-- Sign-off has not run on run U. At the time of this record the third build had finished detailed
-  routing and the ECO's setup repair, and its hold repair was running. The ECO's routing, threshold swaps,
-  final views and corner reports have not run to an end on any build.
+- The hand-off views (``make views``, ``make check-views``) have not been built from the fourth build's
+  final database.
+- The sign-off's routing, levels, goals and faults items and its verdict had not printed when this record
+  was written, and the project's own checks after it (clock checks, scan flush, gate copies, four-state
+  simulation) had not run.
+- The ECO's incremental routing was not run to its end on any build, so the layout with the ECO's sizing
+  on the first routing's wires, on which setup read +0.96 ps in the sizing's view, has no routed figure.
+- The stages from detailed routing on ran at 14 threads and the stages before at 8. From detailed routing
+  to the ECO's hold repair every figure equals those of the builds at 8 threads; the ECO's full route, the
+  threshold swaps and the sign-off ran at 14 threads only.
 - The counts of overflowed gcells after the incremental global routes (FLW-0094 and FLW-0097) and the
   detailed routing stage's check of them read the global router's congestion report, which the router
   writes only when a gcell overflows, so a missing report counts as none. The incremental routes print no
   overflow figure of their own in the logs, so no second reading stands beside it.
-- The ECO's setup and hold figures above are the repair's own view on the extraction before the ECO's
-  routing, not a timing of new routes.
+- The ECO's setup and hold figures above, before its routing, are the repair's own view on the extraction
+  of the first routing, not a timing of new routes.
 - In the first build, the stages up to the ECO's repair ran in a checkout of commit cfbd855 and the access
   points and ECO routing in one of commit 501d7a4; the two commits differ only in the ECO's routing files,
   documents and records.

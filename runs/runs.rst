@@ -341,3 +341,13 @@ overflow estimate. A dash means the figure does not exist at that stage.
      - 57,366 router markers in the first iteration, none after the fifteenth (240 minutes, 42.0 GB); 12 pins
        over the slew limit at SS on the extraction
      - \-
+   * - run U, fourth build: the ECO's full route and sign-off (Run U)
+     - built again from synthesis; detailed routing and later stages at 14 threads; the ECO's incremental
+       routing ended out of memory, the whole block routed again, 6 threshold swaps, final database,
+       sign-off in both modes at every corner
+     - -63.9 at SS in func, signed off (13 endpoints)
+     - -0.583
+     - -6.4 shift at FF, signed off (12 endpoints)
+     - 0 at global routing
+     - sign-off's DRC passed; no router marker after 13 iterations of the ECO's full route
+     - 20,871 um2 after detailed routing
