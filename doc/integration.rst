@@ -272,22 +272,24 @@ database is unchanged.
 Open items
 ----------
 
-The block is not signed off, and no view has yet been read by a top. Run S with the ECO, the newest routed
-database, passes routing, DRC, LVS, static IR drop (an estimate on the register files' power), hold at every
-corner and clk_core's insertion limit. Its misses stand in the sign-off's pending list with their figures
-(runs, Run S):
+The block is not signed off, and no view has yet been read by a top. Run U's fourth build lays out the
+frozen RTL (commit 2765280) and is the newest routed database. Its sign-off passes DRC, LVS, static IR drop
+(an estimate on the register files' power), hold in functional mode at every corner and clk_core's
+insertion limit; its misses stand in the sign-off's pending list with their figures (runs, Run
+U):
 
-- setup at SS in functional mode, 45.4 ps on the sorter's compare,
-- slew on one net after lane 7's head_bank[3], and one pin 0.14 fF over its capacitance limit.
+- setup at SS in functional mode, 63.9 ps on frame control's ``grid_floor`` bits (run S: 45.4 ps),
+- hold at FF in shift mode, 6.4 ps on input paths from ``in_data`` to the lanes' ``buffer_head``
+  registers under the shift mode's port budget,
+- slew on two pins, 0.8 ps over the limit at SS.
 
-Run S was built from the RTL before commit 70f0529, so its views hold two faults at the ports that the
-frozen RTL (commit 2765280) mends:
+The views last built by ``make views`` came from run S's database, built from the RTL before commit
+70f0529, so they hold two faults at the ports that the frozen RTL mends:
 
 - A credit returned on out_credit while none is outstanding is kept when a beat leaves at the same clk_div4
   edge, so the matcher can be sent one beat more than it has credits for (Helston-SMT interface, Credits).
 - A status read on the ring that meets rst_n can return a mix of the last snapshot and 0 (Helston-SMT
   interface, Where requests meet).
 
-Run U lays out the frozen RTL and has no final database yet (runs, Run U). The views last built by ``make
-views`` came from run S's database. No script of the project checks the abstract in a top floorplan, the
+No script of the project checks the abstract in a top floorplan, the
 timing models in a top timing run, or the multicycles that such a run needs.

@@ -40,15 +40,16 @@
      - Placed timing closed, run J
    * - setup and hold at SS and FF, both modes, routed
      - no negative slack
-     - func: setup -45.4 ps at SS (227 of 43,542 endpoints, TNS -2.214 ns), +150.9 ps at TT, +213.8 ps at
-       FF; hold +21.9 ps at SS, +14.4 ps at TT, +4.3 ps at FF. shift: setup met, hold as in func; with the
-       ECO
-     - Run S, signoff run on the ECO's database, commit d29df9f
+     - func: setup -63.9 ps at SS (13 of 43,544 endpoints, TNS -0.583 ns), +116.2 ps at TT, +211.6 ps at
+       FF; hold +30.5 ps at SS, +16.1 ps at TT, +2.7 ps at FF. shift: setup met; hold +21.0 ps at SS,
+       +2.8 ps at TT, -6.4 ps at FF (12 endpoints, TNS -0.040 ns)
+     - Run U, fourth build, signoff run on the final database (the ECO's full route and threshold swaps),
+       commit bd1a7a6
    * - insertion delay, skew
      - 350 ps clk_core, 420 ps divided, 80 ps skew
-     - clk_core 305.1 to 344.3 ps at SS and 216.2 to 254.6 ps at FF; clk_div2 343.3 ps and clk_div4
-       338.3 ps at SS; spread over the three clocks 39.2 ps at SS and 44.4 ps at FF, on the extracted wires
-     - Run S, make corners on the ECO's database, commit d29df9f
+     - clk_core 285.8 to 344.1 ps at SS and 206.7 to 256.5 ps at FF; clk_div2 349.3 ps and clk_div4
+       338.6 ps at SS; spread over the three clocks 66.8 ps at SS and 54.9 ps at FF, on the extracted wires
+     - Run U, fourth build, make corners on the final database, commit bd1a7a6
    * - utilization, routed
      - at most 70% (the project's own bound)
      - 55.2% (19,451 um2 of cells and 1,358 um2 of register files in 37,707 um2)
@@ -59,8 +60,8 @@
      - First full pass, run J, make checks
    * - static IR drop
      - at most 3% per rail
-     - 1.81% (estimate: typical-only register file power)
-     - Run S, signoff run on the ECO's database, commit d29df9f
+     - 1.96% on VSS, 1.50% on VDD (estimate: typical-only register file power)
+     - Run U, fourth build, signoff run on the final database, commit bd1a7a6
    * - early sign-off (constraints, exceptions, taps)
      - PARTIAL with no failure
      - 5 of 5 checks passed on the legalized global placement
