@@ -288,10 +288,17 @@ Sign-off, fourth build
 ``make signoff`` on the final database (``FINAL_FROM=eco_swap``, the database from which make builds the
 hand-off views), with the sign-off command at 14 jobs, in both modes at every corner:
 
-By the time this record was written it had judged every item but routing, levels, goals, faults and its
-record. These passed: size, structure, bench, design, coverage, equiv, grid, placement, crossings,
-mutants, gatesim (the bench on the netlist, 24 of 24 items), drc, lvs, power, macros, parasitics, corners,
-rtl, ir, exceptions, constrained, clocks and sdc. Electrical and slack failed:
+It ended in 54 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL helston_smt (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, record
+
+The checks that passed include gatesim (the bench on the netlist, 24 of 24 items), equiv, mutants,
+coverage, faults, crossings, routing, drc, lvs, ir and clocks. The run began with the pending rows of run
+S, so its verdict also counts the hold miss, which had no row, and the capacitance row, under which nothing
+failed. Slack and electrical:
 
 =========  ===========================================  ============================================
 mode       setup (ps) at SS, TT, FF                     hold (ps) at SS, TT, FF
@@ -321,9 +328,8 @@ Not run or not checked
 
 - The hand-off views (``make views``, ``make check-views``) have not been built from the fourth build's
   final database.
-- The sign-off's routing, levels, goals and faults items and its verdict had not printed when this record
-  was written, and the project's own checks after it (clock checks, scan flush, gate copies, four-state
-  simulation) had not run.
+- The project's own checks after the sign-off (clock checks, scan flush, gate copies, four-state
+  simulation) were running when this record was written, with no result recorded.
 - The ECO's incremental routing was not run to its end on any build, so the layout with the ECO's sizing
   on the first routing's wires, on which setup read +0.96 ps in the sizing's view, has no routed figure.
 - The stages from detailed routing on ran at 14 threads and the stages before at 8. From detailed routing
