@@ -298,7 +298,9 @@ It ended in 54 minutes:
 The checks that passed include gatesim (the bench on the netlist, 24 of 24 items), equiv, mutants,
 coverage, faults, crossings, routing, drc, lvs, ir and clocks. The run began with the pending rows of run
 S, so its verdict also counts the hold miss, which had no row, and the capacitance row, under which nothing
-failed. Slack and electrical:
+failed. Run again alone with the rows of ``signoff/pending`` as they now stand (``--only
+slack,electrical``, 14 minutes), both checks are OPEN, with every failing item under its row. Slack and
+electrical:
 
 =========  ===========================================  ============================================
 mode       setup (ps) at SS, TT, FF                     hold (ps) at SS, TT, FF
